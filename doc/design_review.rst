@@ -1,0 +1,181 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ============================================================================
+
+=============================
+Becrux-PSC plan review
+=============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second review of the plan, on paper
+only, added cases DR-12 to DR-17. Every finding below was fixed in the
+specification. The last column names the testbench run (``tb/``), model test
+or flow run that covers it.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and
+coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Seven snapshot-due steps issued 8 cycles apart return 56 scatter beats in
+       56 cycles. Every staging port cycle carries data, so a header that also
+       goes through the SRAM has no write cycle.
+     - High
+     - Headers stay in an eight-entry FIFO in flops on each side. One SRAM write
+       per scatter beat. A credit of eight words and a header is taken at issue.
+     - Bench run ``aligned`` (aligned boundaries, ``snap_ready`` held low then
+       released, every record checked)
+   * - DR-02
+     - Below 16 banks the eight read lanes bound the interval at 24 - N cycles
+       against a target of 144/N, equal at N = 12. 48 pages cannot hold 64
+       requests.
+     - High
+     - At most one word per lane per cycle. ``NUM_BANKS`` stays at 16, and the
+       parameter stays valid from 12 to 16.
+     - Cycle model sweep at 16 and 12 banks. Workload figure held by the
+       sign-off goal
+   * - DR-03
+     - A four-beat window held to one gather left banks idle when the next
+       word lay outside it, and missed 9 cycles at 16 banks.
+     - High
+     - The window holds the next beats in issue order across gathers, and the
+       issue stage runs one gather ahead.
+     - Cycle model sweep of datapath latency 8 to 48. Bench run ``workload`` at
+       the worst latency
+   * - DR-04
+     - START, RESTORE, three PRIMEs and a STEP gathered zeros, because RESTORE
+       left the slot fresh, and the scatter then overwrote the restored page.
+     - High
+     - RESTORE makes the slot active and not fresh. No START is needed before
+       it.
+     - Bench run ``operations`` (restore, prime, step, gathered state compared
+       with the record)
+   * - DR-05
+     - On a new request's second step the window read [row head, 0, 0, x2]
+       instead of [0, 0, x1, x2].
+     - High
+     - Live taps oldest first at head to head+2, the new tap at head+3, the head
+       advancing on every STEP and PRIME, zero while k < 3 - fill.
+     - Bench run ``operations`` (window field on the first four steps of each
+       new request and after each restore). Model tests
+   * - DR-06
+     - 255 x 2^120 takes E = 249 and q = 64, and 64 x 2^122 = 2^128 is not
+       finite.
+     - High
+     - Decompressor and model clamp that magnitude to 255 x 2^120 with its sign.
+     - Model tests and bench run ``snapshots`` (0x7F7F, 0x7F7E and negatives)
+   * - DR-07
+     - With ``rst_n`` low during a core-register write, the fabric side waited
+       for an acknowledge that never came, and the core performed the stale
+       write after reset.
+     - High
+     - A third synchronizer brings the core reset into ``hclk``. The fabric side
+       drops its request and answers ERROR. The core acts only on a rising
+       request.
+     - Bench runs ``reset_core`` and ``reset_both`` (reset in each cycle of a
+       transfer, access right after each reset)
+   * - DR-08
+     - At 12 banks slot 48, word 0, has row 256, which an 8-bit address
+       truncates to row 0 of page 0.
+     - High
+     - Valid slots are 0 to 4 x ``NUM_BANKS`` - 1. Descriptors and scatters
+       outside the range are dropped with a sticky flag.
+     - Unit test at 12 banks (``tests/range12_tb.sv``)
+   * - DR-09
+     - A scatter for a slot under restore overwrote the page being restored,
+       and a lost beat 6 let beat 7 clear busy early.
+     - Medium
+     - Each slot records whether it waits for scatter and the next beat. Only
+       that beat is written, and busy clears after beat 7 in order.
+     - Bench run ``errors``
+   * - DR-10
+     - A scatter of page 0 and a restore beat of page 2 both won banks on the
+       same eight lanes in one cycle.
+     - Medium
+     - Restore beats are written in scatter-free cycles, and no gather issues
+       while a restore has beats left.
+     - Bench run ``operations`` (restore under full traffic)
+   * - DR-11
+     - The SRAMs draw 110 mW, about 7 W/mm2 over a bank column. One feed point
+       a bump gives about 3.2% of static drop before any cell power.
+     - High
+     - Denser straps over the bank columns, feed points across each bump's pad
+       on a 50 um pitch, and a static IR check on the floorplan's grid.
+     - Flow stage ``ir`` on the floorplan grid. Sign-off ``ir``
+   * - DR-12
+     - Datapath latency 48. A core reset from cycle 10 to 25 is too short for
+       slot 5's old scatter (cycles 48 to 55). After START and STEP in cycles
+       28 and 29, the old beats match the new step's tags and are written as
+       its state.
+     - High
+     - The datapath latency is bounded at 48 cycles, and the core reset must
+       last at least 80 ``clk`` cycles, so every stale beat arrives while the
+       core is in reset and is ignored.
+     - Bench run ``reset_core`` with the datapath model kept running through
+       the reset
+   * - DR-13
+     - A core reset after a restore header and four data words makes the
+       ingress take word 5 as a header, and every later record is misaligned.
+       The snapshot DMA likewise takes the next header as data.
+     - High
+     - Start-of-record signals ``snap_first`` and ``restore_first`` were added
+       to the north channels. After a reset the ingress discards words until a
+       header, and a header inside a record discards the partial one.
+     - Bench run ``reset_core`` (reset in mid-record on both channels)
+   * - DR-14
+     - The four-beat window held each beat for the five-cycle read pipeline, so
+       four beats per five cycles gave about ten cycles a gather.
+     - High
+     - The scheduling window releases a beat when its last read is scheduled,
+       and eight assembly slots hold beats in flight. The cycle model includes
+       the read pipeline.
+     - Cycle model sweep. Bench run ``workload``
+   * - DR-15
+     - A fabric reset cleared the bridge payload after the core had captured
+       the request, so the core wrote with cleared address and data.
+     - High
+     - The bridge's address, data and direction flops are not reset and change
+       only when a new request is raised with the acknowledge low. The fabric
+       reset lasts at least 16 ``hclk`` cycles.
+     - Bench run ``reset_fabric`` (reset in each cycle of a write)
+   * - DR-16
+     - The header step count could mean the count before or after the
+       snapshotted step. A restore from 63 would repeat the 64th step and shift
+       every later boundary.
+     - Medium
+     - The header holds the number of completed steps (64 for the 64th), and
+       ``gather_step`` is the count before the step.
+     - Model tests and bench run ``snapshots``
+   * - DR-17
+     - After a core reset a STEP for a slot with no START gathered the old page
+       with an empty window and no error.
+     - Medium
+     - STEP and PRIME on an inactive slot are accepted, dropped and flagged
+       INACTIVE.
+     - Bench run ``operations``
+
+3 Checked and found sound
+=========================
+
+The reviewers found these parts sound: the striping with rotation at 12 to 16
+banks, the record and INT8 formats, the half-LSB bound, the east pin count of
+1,342 (26% of the M6 tracks over the east column), the bank column height of
+336 um in a 345 um core, the busy rule across the datapath loop, and more than
+250 ps of spare time in every latency stage, including the farthest bank's wire
+and the SRAM's 240 ps derated clock-to-output.

@@ -1,0 +1,519 @@
+.. ============================================================================
+.. spec.rst
+.. Becrux-PSC block specification
+.. ============================================================================
+
+==========================================
+Becrux-PSC paged recurrent-state cache
+==========================================
+
+1 Design
+========
+
+Becrux-PSC is the paged recurrent-state cache of the decode tile. It holds the
+scan state and the convolution window of up to 64 requests in SRAM. On every
+step of a request it gathers the page of that request to the scan datapath,
+writes the updated state back when the datapath returns it, and at every chunk
+boundary packs a block-scaled INT8 snapshot of the new state for the tile DMA.
+Snapshots can be restored later to resume a request from a reused prefix.
+
+The block is one flat level, ``becrux_psc``, in the ASAP7 kit at 1.1 GHz. It
+contains about 50,000 standard cells and 22 SRAM macros. The chip carries 48
+instances, one per tile. Every port, register and outcome that verification
+needs is given in the interface specification (``doc/interface.rst``). This
+document gives the sizes, the organisation and the reasons behind them.
+
+2 Sizes
+=======
+
+2.1 Bank count
+--------------
+
+The sizing parameter is ``NUM_BANKS``, the number of state banks. The RTL and
+the reference model accept any value from 12 to 16. The block is built at 16.
+The other sizes follow from it as the table shows.
+
+============================== ================================ ==========
+Quantity                       Rule                             At 16
+============================== ================================ ==========
+State banks (256 x 64)         ``NUM_BANKS``                    16
+Pages and slots                4 x ``NUM_BANKS``                64
+Window banks (256 x 64)        fixed                            4
+Staging SRAMs (64 x 256)       snapshot and restore             2
+Lanes and beat width           8 lanes of 64 bits               512 bits
+Beats per page                 4,096 / 512                      8
+Gather interval, bank bound    8 x 16 / ``NUM_BANKS`` cycles    8
+Gather interval, lane bound    24 - ``NUM_BANKS`` cycles        8
+Required sustained interval    9 x 16 / ``NUM_BANKS`` cycles    9
+============================== ================================ ==========
+
+Slot s always uses page s, so 64 resident requests need 64 pages and 16 banks.
+The read crossbar moves one word per lane per cycle. Below 16 banks the lane
+bound is therefore the tighter one, and at 12 banks it equals the required
+interval and leaves no margin. The bank count stays at 16 for that reason. A
+lower value would be adopted only with a cycle-model result that meets the
+sustained target at that value (section 10).
+
+2.2 Cell count and area
+-----------------------
+
+The planned size is about 50,000 cells. The figure measured at the first
+synthesis is recorded in ``runs/`` and in the README. The design is neither
+padded nor cut to reach the planned figure.
+
+3 Page layout
+=============
+
+3.1 State
+---------
+
+A page holds 256 BF16 values as 64 words of 64 bits. Word w holds channel w/4,
+state dimensions 4(w mod 4) to 4(w mod 4)+3, with dimension j of the word in
+bits 16j+15:16j. The value index i = 4w + j therefore runs over the page in
+channel order. Block k is values 16k to 16k+15, which is channel k and words 4k
+to 4k+3. Beat b carries words 8b to 8b+7, so each beat holds two blocks, and
+lane l of a beat carries word 8b+l.
+
+The state is striped across the banks with rotation. For page p and word w the
+global word is g = 64p + w, the row is g div ``NUM_BANKS`` and the bank is
+(g + row) mod ``NUM_BANKS``. Every row holds one word in every bank, and the
+first bank moves by one on each row. At 16 banks page p fills rows 4p to 4p+3,
+and each beat lies in one row on eight consecutive banks, modulo 16. At every
+value from 12 to 16 the eight words of a beat lie in eight different banks and
+the 4 x ``NUM_BANKS`` pages fill at most 256 rows.
+
+3.2 Convolution window
+----------------------
+
+The window of page p is a ring of four 256-bit taps at rows 4p to 4p+3 of the
+four window banks. Word k (bits 64k+63:64k) of a tap is stored in window bank k.
+Each slot keeps a ring head (2 bits) and a fill count (0 to 3, saturating). The
+live taps, oldest first, are at rows head, head+1 and head+2, modulo 4. A STEP
+or PRIME writes its new tap into row head+3, so a step never overwrites a tap
+that it reads, and then advances the head by one and the fill by one. Live
+position k (0 oldest) reads as zero while k < 3 - fill, so the first steps of a
+new request see zeros ahead of its real taps.
+
+4 Operation
+===========
+
+4.1 Descriptors
+---------------
+
+A descriptor and a 256-bit tap enter on the west edge under a valid and ready
+handshake. The descriptor carries the operation in bits 1:0, the slot in bits
+7:2, and 24 bits that are forwarded to the datapath unchanged. The four
+operations are listed below.
+
+==== ========= ==============================================================
+Code Name      Action
+==== ========= ==============================================================
+0    STEP      Gather state and window, forward the new tap, write the tap
+               into the window, count the step
+1    START     Make the slot active with step count 0 and fill 0. Its state
+               reads as zero until its first step's scatter has completed
+2    RESTORE   Write the next restore record into the page, set the step
+               count from the record, fill 0. The slot becomes active and not
+               fresh, and no START is needed before it
+3    PRIME     Write the tap into the window without a gather, to rebuild the
+               window after a restore
+==== ========= ==============================================================
+
+A descriptor for a busy slot waits at the head of the west interface with
+``in_ready`` low. A slot is busy from the issue of its gather until the last
+beat of its scatter is written, and from the issue of its restore until the
+last restore beat is written. START and PRIME never make a slot busy.
+
+A STEP or PRIME for a slot that is not active is accepted and dropped: nothing
+is gathered, the window and the step count are unchanged, and the sticky error
+flag ``INACTIVE`` is set. This makes the outcome defined after a core reset,
+which clears the slot table while the input-projection block may still send
+steps for requests it had started. A descriptor naming a slot outside 0 to
+4 x ``NUM_BANKS`` - 1 is accepted, dropped and flagged ``DESC_RANGE``. That can
+only happen below 16 banks, where the slot field reaches pages that do not
+exist and would otherwise alias rows of live pages.
+
+4.2 Gather
+----------
+
+Each gather leaves the east edge as eight beats in order, beat 0 first. The
+state beat is in ``gather_data[511:0]``. The convolution field in
+``gather_data[767:512]`` carries the three live taps, oldest first, in beats 0
+to 2, the new tap in beat 3, and zero in beats 4 to 7. The state of a fresh slot
+reads as zero. Every beat repeats the descriptor (``gather_desc``) and the step
+count of the slot before the step (``gather_step``), which is the number of
+steps that the request completed before this one. Beats of two gathers never
+interleave, but they need not be on consecutive cycles.
+
+4.3 Scatter
+-----------
+
+The datapath returns the updated state of each step as eight scatter beats in
+order, tagged with ``scatter_slot`` and ``scatter_beat``. Scatter beats are
+always accepted. Each slot records whether it waits for scatter and which beat
+it expects next. A beat is written only if its slot waits for scatter and the
+beat is the expected one. Busy, waiting and fresh clear after beat 7. Every
+other scatter beat is dropped, leaves the slot unchanged and sets a sticky
+error flag (``SCATTER_RANGE`` for a slot outside the valid range,
+``SCATTER_UNEXPECTED`` otherwise). A slot under restore does not wait for
+scatter, so a scatter to it cannot overwrite the page being restored, and a
+lost beat 6 cannot let beat 7 clear busy early.
+
+The datapath must return scatter beat k of a step at least 8 and at most 48
+cycles after gather beat k of that step left the block. The upper figure sets
+the minimum length of the core reset (section 7.2).
+
+4.4 Step count and chunk boundaries
+-----------------------------------
+
+Each slot keeps a 16-bit step count that wraps. A STEP increments it. The
+chunk length is 2 to the power ``CHUNK_LOG2`` (64 after reset, set over AHB).
+A STEP whose step count s before the step satisfies (s + 1) mod chunk = 0 is
+snapshot due, so the 64th step of a request (s = 63) is the first snapshot at
+the reset chunk length. The chunk length is a power of two so that the test is
+a mask and stays aligned across the wrap of the count.
+
+4.5 Snapshot compression
+------------------------
+
+The compressor takes the scatter beats of a snapshot-due step, 32 values or
+two blocks per beat. For each block of 16 values it picks the smallest shared
+exponent E from 0 to 255 for which every value, divided by 2^(E-127) and
+rounded to nearest even, lies within -127 to +127. The rounded values q are the
+INT8 codes. Reconstruction is q x 2^(E-127). Round to nearest with a
+quantization step of 2^(E-127) gives a maximum absolute error of half that
+step, 2^(E-128), per value, which is the bound that the reference model and
+the testbench check. The bound follows the maximum-absolute-error treatment of
+rounding in the doctoral thesis on fixed-point word-length optimization
+(Section 4.2, affine arithmetic, round to nearest), and the error measure is
+the MAE of the paper "An Optimized Method for Nonlinear Function Approximation
+Based on Multiplierless Piecewise Linear Approximation" (Section 2).
+
+Special inputs are defined as follows.
+
+================================ ============================================
+Input                            Treatment
+================================ ============================================
++0 and -0                        q = 0, restored as +0
+Subnormal                        Compressed by its value like any other
++Inf and -Inf                    Taken as the largest finite magnitude,
+                                 255 x 2^120, with its sign
+NaN                              Taken as zero
+================================ ============================================
+
+Near the top of the BF16 range a value can round to 64 x 2^122 = 2^128, which
+is not finite (the largest finite value 255 x 2^120 takes E = 249 and q = 64).
+The decompressor and the model clamp that magnitude to 255 x 2^120 and keep the
+sign. The error of the clamped value is 2^120, within the bound of 2^121.
+Apart from that clamp, decompression is exact, because q has at most seven
+significant bits and q x 2^(E-127) is always a BF16 value (a subnormal one for
+q = 1 and E = 0).
+
+4.6 Snapshot records
+--------------------
+
+A record is nine 256-bit words. Word 0, the header, holds the 16 block
+exponents in bits 127:0 (block k in bits 8k+7:8k), the slot in bits 135:128 and
+the step count in bits 159:144. The step count is the number of steps that the
+request has completed including the snapshotted one, so the 64th step writes
+64. Restoring a record therefore resumes the request exactly, and its next STEP
+is the 65th. The other header bits are zero. Words 1 to 8 hold the INT8 codes of
+beats 0 to 7, value v of a beat in bits 8v+7:8v. A start-of-record signal
+(``snap_first`` and ``restore_first``) is high on the header and low on data
+words, so that either side can find the next record after the other was reset.
+
+Headers never pass through the staging SRAMs. Each side keeps a FIFO of eight
+headers in flops, and each staging SRAM holds the eight data words of up to
+eight records. The compressor writes exactly one data word per scatter beat,
+so back-to-back snapshot scatters never need a ninth write cycle. A gather of a
+snapshot-due step is issued only when it can take a credit of eight free words
+and one header entry, so a scatter never waits. The snapshot drain sends the
+header from flops and then the data words in order, reading the SRAM in cycles
+that no write uses.
+
+A snapshot costs 16 cycles of its staging SRAM's single port, eight writes and
+eight reads. At one snapshot per 64 gathers this is under 4% of the port. When
+every request reaches its boundary in the same round, the credit rule paces
+that round at one snapshot per 16 cycles. Continuous batching starts requests
+at different steps, so the workload of section 10 uses random chunk phases, and
+a second run with aligned boundaries reports its own interval.
+
+4.7 Restore
+-----------
+
+Restore records arrive on the north restore channel in the snapshot format.
+The restore ingress keeps the header in its FIFO and writes the data words into
+the restore staging SRAM. A record becomes usable once its eighth data word is
+written. A RESTORE descriptor waits until a record is usable, then takes it.
+The descriptor, not the header, names the page. The decompressor turns each
+data word into one state beat, which is written through the write crossbar in
+a cycle with no scatter beat. While a restore has beats left, no new gather
+issues, so the scatters in flight drain and the restore completes within about
+the datapath latency plus 16 cycles. Restores are rare and are not part of the
+sustained workload.
+
+5 Pipeline and latency
+======================
+
+5.1 Gather pipeline
+-------------------
+
+The gather latency is counted from the clock edge that accepts a descriptor to
+the edge that launches beat 0 on the east edge. It must be at most eight cycles
+for a first word on any bank. The stages are fixed as follows, so that every
+bank has the same depth and the farthest bank meets the same budget as the
+nearest.
+
+==== ================================================== =====================
+Edge Stage                                              Placed
+==== ================================================== =====================
+0    Descriptor and tap into the input registers        West, centre
+1    Slot lookup, hazard check, issue, beat bank map    Centre
+2    Word scheduler and bank arbiter. Enable, address   Beside every bank
+     and write data registered beside each bank
+3    SRAM access                                        Bank
+4    Read data registered beside the bank               Bank
+5    Column mux, eight banks to eight lanes             Inner edge of column
+6    Centre mux and assembly slots                      Centre
+7    East output register                               East of the centre
+8    Spare transport stage, used by the whole path or   Where placement needs
+     by none
+==== ================================================== =====================
+
+The new tap moves west to east in a register pipeline that advances with its
+descriptor, and its registers are placed as repeaters along the way. The
+scatter path has no latency target. It takes as many transport stages as the
+floorplan needs, but the arbiter must know in each cycle which eight banks the
+scatter writes.
+
+5.2 Word scheduler
+------------------
+
+The issue stage turns each gather into eight beats in order, and it may run
+one gather ahead. The scheduler looks at a window of the four oldest beats that
+still have unread words, across gathers. A beat enters the window only when one
+of eight assembly slots is free, and it leaves the window when its last read is
+scheduled. Its assembly slot is held until the beat leaves the east output
+register. Keeping the scheduling window apart from the assembly slots lets the
+four-beat window advance while earlier beats are still in the five-cycle read
+pipeline. A window that held beats until they were sent would be occupied for
+at least five cycles a beat and would limit a gather to about ten cycles.
+
+In each cycle the banks that a scatter or restore beat writes are held. Then,
+for each beat of the window, oldest first, every unread word whose bank is free
+and whose lane no older beat has taken in this cycle is read. At most one word
+is read per bank and per lane. A beat is sent, in order, once its eight words
+and, for beats 0 to 3, its convolution word are present. With a scatter holding
+eight banks, the gather takes the other eight, so at 16 banks a gather and an
+overlapping scatter both proceed at close to one beat per cycle.
+
+5.3 Write path
+--------------
+
+The bank arbiter serves each bank in the order scatter write, restore write,
+gather read. Scatter and restore beats share one eight-lane write crossbar.
+Restore beats are written only in cycles with no scatter beat.
+
+6 Clocks, modes and scan
+========================
+
+6.1 Clocks
+----------
+
+The block has two clocks. The AHB fabric clock is asynchronous to the core
+clock, and every crossing between them goes through a two-flop synchronizer or
+is held stable under the request and acknowledge handshake of section 7.3.
+
+========= ============================== ================= ============
+Port      Use                            Functional period Shift period
+========= ============================== ================= ============
+``clk``   Core clock                     909 ps (1.1 GHz)  5 ns
+``hclk``  AHB fabric clock               1,250 ps (800 MHz) 5 ns
+========= ============================== ================= ============
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5%
+OCV on cells and nets. Sign-off is at SS, 0.63 V and 100 C for setup, and at FF
+for hold as well.
+
+6.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0 by
+case analysis. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is timed
+as an input. Port budgets in ``shift`` are 40% of the period.
+
+6.3 Scan and clock gating
+-------------------------
+
+Scan is full: 32 chains, 31 on ``clk`` and one on ``hclk``, stitched by
+placement, with ``scan_en``, ``scan_in[31:0]`` and ``scan_out[31:0]`` declared
+in the RTL (``scan_out`` is tied low until the chains are stitched). No chain
+ends on the first stage of a synchronizer. Clock gates are ASAP7 ICG cells
+behind a wrapper, with their test enable on ``scan_en``. Every register group
+with an enable is gated (tap pipeline, assembly slots, bank registers,
+compressor, slot entries). SRAMs, clock gates and synchronizers sit behind
+wrappers.
+
+7 Resets
+========
+
+7.1 Reset scheme
+----------------
+
+Both reset pins are active low and asynchronous at the pin. Each is
+synchronized by two flip-flops into its own domain and used as a synchronous
+reset, because ASAP7 scan flip-flops have no asynchronous reset. Both clocks
+must run while either reset is asserted. No port accepts a transfer while the
+logic behind it is in reset.
+
+7.2 Core reset
+--------------
+
+The core reset ``rst_n`` must be held low for at least 80 ``clk`` cycles. The
+length is set by the datapath loop. The internal reset takes effect within
+three edges of the pin, so the last gather beat leaves at most three cycles
+after ``rst_n`` falls. The datapath returns each scatter beat at most 48 cycles
+after its gather beat (section 4.3), so the last stale scatter beat arrives at
+most 51 cycles after the pin falls, and the two-flop release keeps the core in
+reset for two more cycles after the pin rises. Eighty cycles covers this with
+margin and also covers the fabric side seeing the core reset (three ``hclk``
+edges, about 4 ``clk`` cycles) and dropping its request. Every scatter beat
+from before the reset therefore arrives while the core is in reset and is
+ignored. A shorter reset could let a stale beat match the tags of a new step
+and be written as its state.
+
+While the core is in reset, ``in_ready``, ``gather_valid``, ``snap_valid`` and
+``restore_ready`` are low, and scatter beats are ignored. The core reset clears
+the slot table (every slot inactive), the pipelines, the staging pointers and
+header FIFOs, the record framing of both north channels, and the core
+registers. SRAM contents are not cleared. A partial snapshot record is lost,
+and the DMA finds the next record by ``snap_first``. After the reset the
+restore ingress discards words until one with ``restore_first``.
+
+During a core reset alone the fabric side stays up. It sees the core reset
+through a third synchronizer, drops any request in progress, answers every
+core-register access with an ERROR response, and raises no new request until
+the core is out of reset and the acknowledge is low. The ID register still
+answers. The core side acts only on a rising synchronized request, so a
+request dropped by the reset is never replayed.
+
+7.3 Fabric reset
+----------------
+
+The fabric reset ``hresetn`` must be held low for at least 16 ``hclk`` cycles.
+It clears the AHB slave and the request flop of the bridge. The bridge's
+address, write data and direction flops are not reset. They are loaded only
+when a new request is raised, and a new request is raised only while the
+acknowledge is low. A request that the core had already captured when the
+fabric reset arrived is therefore completed with the payload it was raised
+with, never with a cleared or changing one. Sixteen ``hclk`` cycles (20 ns)
+cover that request's synchronization into the core, its execution and the
+return and fall of its acknowledge, about eight ``clk`` and four ``hclk``
+cycles. During the fabric reset ``ahb_hreadyout`` is high and no transfer is
+taken. A fabric reset alone leaves the core running.
+
+7.4 Both resets
+---------------
+
+When both resets are asserted together, each must meet its own minimum
+length. The block reaches the same state from any start state.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle about twice as tall as wide. The first core is
+170 x 345 um (58,650 um2). The macros take 17,157 um2: twenty 256 x 64 banks of
+16.72 x 42.0 um (702 um2 each) and two 64 x 256 staging SRAMs of 33.25 x 46.8 um
+(1,556 um2 each). At the starting utilization of 46% (cells, taps and macros
+over the core) about 9,800 um2 remain for standard cells, which fits about
+50,000 cells at the average ASAP7 cell area of about 0.2 um2. The utilization
+is low because the crossbars are bound by wiring rather than by cells. The
+outline is fixed at RTL freeze from the placed cell area.
+
+8.2 Macro placement
+-------------------
+
+Macros are placed by script from these rules.
+
+================ ===== =============================================== ============
+Group            Count Place                                           Orientation
+================ ===== =============================================== ============
+State banks 0-7  8     West column, stacked over the full height at    MY, pins face
+                       42 um pitch                                     the centre
+State banks 8-15 8     East column, stacked, with a pin-access strip   R0, pins face
+                       between it and the east edge                    the centre
+Window banks     4     Inner column beside the west banks, mid-height  MY
+Staging SRAMs    2     North end of the centre, facing each other      MY and R0
+                       across a channel that holds the compressor and
+                       decompressor
+================ ===== =============================================== ============
+
+The bank columns are 8 x 42 = 336 um tall in the 345 um core. The crossbars,
+arbiter and assembly slots sit in the centre between the bank columns, with the
+slot table and ingress toward the west and the east port registers just inside
+the east column. The AHB slave, the reset synchronizers and the clock entry sit
+at the south. The read path of a corner bank of the west column is the critical
+path.
+
+8.3 Pins
+--------
+
+The pins are placed by interface, as the table shows.
+
+======= ===================================================== ==========
+Edge    Interface                                             Pins
+======= ===================================================== ==========
+West    Descriptor and tap (abutting input-projection block)  290
+East    Gather out and scatter in (abutting scan datapath)    1,342
+North   Snapshot out and restore in (tile DMA)                518
+South   AHB-Lite, clocks, resets, scan                        155
+======= ===================================================== ==========
+
+The macros block M1 to M4, so the east pins reach the centre over the east
+column on M5 to M7. The 1,342 east pins use about a quarter of the M6 tracks
+over the east column.
+
+9 Power grid
+============
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over
+the core and the macros (M5 meets the SRAMs' M4 supply stripes), and M8 and M9
+straps, which carry the block's supply pins. The SRAMs alone draw 110 mW (22 x
+5 mW), about 1.9 W/mm2 over the core and several times that over the bank
+columns, so the straps are denser over the two bank columns. Each rail is fed
+across the footprint of the tile's bumps, on a 50 um pitch, with several points
+on the M9 straps under each bump's pad rather than one. Static IR drop must
+stay within 3% of the supply on each rail. At 0.7 V that is 21 mV. The grid is
+checked for static drop on the floorplan, before placement, with 5 mW per SRAM.
+In a hierarchy the limit would be shared between the levels, because their
+drops add. This block is flat and takes the whole 3%.
+
+10 Performance
+==============
+
+The sustained throughput must be at least one gather per 9 cycles on average at
+16 banks (scaled by 16 over the bank count). The workload is 64 active requests
+started at random step offsets, with overlapped scatters and a snapshot every 64
+steps per request. The reference model contains a cycle model of the scheduler
+of section 5.2, including the read pipeline and the assembly slots. It sweeps
+the datapath latency from 8 to 48 cycles on that workload and on aligned chunk
+boundaries, at 16 and at 12 banks. The testbench's workload run uses the
+latency at which the model's interval is worst. The results are recorded in
+``runs/``.
+
+11 Verification
+===============
+
+The Python reference model (``model/``) defines the page mapping, the four
+operations, the window ring, the compressor and decompressor, and the record
+format, and generates the testbench's vectors into ``tests/cases/``. Two Murphi
+models (``model/murphi/``) check the message protocol and the issue pipeline
+before RTL. The self-checking testbench (``tb/``) is written from this
+specification and the interface specification. Its workload run prints the
+sustained interval and the bank count, and its latency run prints the largest
+gather latency. The project's own scripts check the Vt mix (SLVT at most 35% of
+cells), the floorplan and scan targets, a scan shift simulation through every
+chain, and a four-state reset simulation.
