@@ -13,8 +13,10 @@ Becrux-PSC plan review
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second review of the plan, on paper
-only, added cases DR-12 to DR-17. Every finding below was fixed in the
-specification. The last column names the testbench run (``tb/``), model test
+only, added cases DR-12 to DR-17. The revised specification, with those fixes
+and a new scheduler, was then reviewed in the same way by a reviewer who had
+only the requirements and the revised documents, which gave DR-18 to DR-26.
+Every finding below was fixed in the specification. The last column names the testbench run (``tb/``), model test
 or flow run that covers it.
 
 2 Findings
@@ -169,6 +171,51 @@ coverage.
      - STEP and PRIME on an inactive slot are accepted, dropped and flagged
        INACTIVE.
      - Bench run ``operations``
+   * - DR-18
+     - Eight assembly slots held from scheduling to the east register leave about one cycle of slack a beat. A cycle model of the rules gave 9.1 to 9.4 cycles a gather at datapath latencies of 16 to 32.
+     - High
+     - The slot count is set from the project's cycle model, which includes the read pipeline and the slot release, and the RTL follows it.
+     - Cycle model sweep. Bench run ``workload``
+   * - DR-19
+     - A ``restore_ready`` that depends on the offered ``restore_first`` is a combinational path of -91 ps. Read as a registered rule it deadlocks after a reset in mid-record, because a data word is never taken.
+     - High
+     - ``restore_ready`` depends on the ingress state alone. A data word with no record open is taken, discarded and flagged.
+     - Bench run ``reset_core`` (reset in mid-record)
+   * - DR-20
+     - A transfer in the first cycle after ``hresetn`` rises meets a slave still held by the synchronizer and is lost with an OKAY response.
+     - High
+     - The end of each reset is defined inside the block (second edge after the pin rises), and the AHB master starts no transfer before it. Core registers answer from the fifth ``hclk`` cycle after ``rst_n`` rises.
+     - Bench runs ``reset_fabric``, ``reset_core`` and ``reset_both`` (access in the first cycle after each reset ends)
+   * - DR-21
+     - A flop-driven ``in_ready`` cannot refuse a descriptor for a busy slot presented in the cycle after the slot's STEP was accepted.
+     - Medium
+     - The accepted descriptor waits in the input register while its slot is busy, and ``in_ready`` is low while that register is full.
+     - Bench run ``operations`` (same slot back to back)
+   * - DR-22
+     - After a core reset the west source sends RESTORE 3 while the DMA's next record is for slot 9, and slot 3 silently takes slot 9's state.
+     - Medium
+     - The header slot is compared with the descriptor's. On a mismatch the RESTORE is dropped, the record discarded and RESTORE_SLOT flagged.
+     - Bench run ``errors``
+   * - DR-23
+     - A core reset while beat 3 of a gather is on the east edge ends that gather. The datapath then sees beat 0 of a new gather with no framing rule.
+     - Medium
+     - The specification states that a reset ends a gather and that a beat 0 starts a new one. Its scatters arrive during the reset and are ignored.
+     - Bench run ``reset_core``
+   * - DR-24
+     - With eight records waiting for the DMA, a snapshot-due STEP at the head blocks the STEPs behind it, contrary to the first wording.
+     - Low
+     - The interface states that the west port is served in order and a credit wait blocks everything behind it.
+     - Bench run ``aligned`` (``snap_ready`` held low)
+   * - DR-25
+     - A core reset arriving while the acknowledge of a core-register read is already in the synchronizer can return OKAY, not ERROR.
+     - Low
+     - The interface allows either outcome for that one case. The core never performs a dropped request after the reset.
+     - Bench run ``reset_core`` (reset in each cycle of a transfer)
+   * - DR-26
+     - The IR limit of 3% was stated at 0.7 V (21 mV), while timing is signed off at 0.63 V, where 3% is 18.9 mV.
+     - Low
+     - The specification names both figures. Sign-off computes the drop at the typical corner, and the floorplan check aims at the lower figure.
+     - Flow stage ``ir``
 
 3 Checked and found sound
 =========================

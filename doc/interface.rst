@@ -81,6 +81,13 @@ Bits   Field   Meaning
 31:8   tag     Forwarded unchanged on ``gather_desc``
 ====== ======= ==================================================
 
+``in_ready`` comes from a flip-flop, so it cannot fall in the same cycle for a
+descriptor that must wait. An accepted descriptor waits in the input register
+of edge 0 while its slot is busy or it lacks a credit or a record, and
+``in_ready`` is low while that register is full. ``in_ready`` may therefore be
+low in the cycle after an acceptance. STALLS counts every cycle with
+``in_valid`` high and ``in_ready`` low.
+
 ``in_tap`` is used by STEP and PRIME and ignored by START and RESTORE. Tap word k
 (``in_tap[64k+63:64k]``) holds channels 4k to 4k+3, channel c of the word in bits
 16c+15:16c.
@@ -104,6 +111,10 @@ Field                        Content on beat b of the gather of page p
 ``gather_step``              The slot's step count before this step
 ``gather_desc``              The accepted descriptor
 ============================ =================================================
+
+A core reset ends a gather wherever it is, so the datapath must take a beat 0
+as the start of a new gather. Scatter beats for the ended gather arrive during
+the reset, because of its minimum length, and are ignored.
 
 The gather latency, from the edge that accepts the descriptor to the edge that
 launches beat 0 (the edge after which ``gather_valid`` is high with
@@ -170,6 +181,7 @@ PRIME, inactive slot          Accepted and dropped                             I
 PRIME, active slot            Tap written at head+3, head + 1, fill + 1. No
                               gather, not busy
 RESTORE, no usable record     Waits with ``in_ready`` low until one is usable
+RESTORE, header slot differs  Accepted and dropped, record discarded           RESTORE_SLOT
 RESTORE                       busy 1, restore_pending 1. After its eighth
                               beat: active 1, fresh 0, step from the header,
                               fill 0, snapshot_due 0, waiting 0, busy 0
@@ -219,8 +231,9 @@ so its order against reads is free.
 
 A snapshot-due STEP issues only when the snapshot side has a free credit
 (eight data words and a header entry), and takes it at issue. With eight
-records waiting for the DMA, further snapshot-due STEPs wait, and other STEPs
-still issue. ``snap_valid`` is low while no record has its header ready. A
+records waiting for the DMA, a snapshot-due STEP waits at the head of the west
+interface, and every descriptor behind it waits too, because the west
+interface is served in order. ``snap_valid`` is low while no record has its header ready. A
 record's data words follow its header in order, with ``snap_valid`` possibly
 low between words while the SRAM port is busy with a write. Records leave in
 the order their steps issued.
@@ -228,9 +241,10 @@ the order their steps issued.
 3.4 Restore staging
 -------------------
 
-``restore_ready`` is high for a header only while a header entry and eight data
-words are free, and for a data word while a record is open. The framing rules
-are listed below.
+``restore_ready`` is driven from the ingress state alone, never from the word
+being offered. It is high while a record is open, and while no record is open
+and a header entry and eight data words are free. The framing rules are listed
+below.
 
 ================================================ ===========================================
 Restore word                                     Outcome
@@ -240,12 +254,16 @@ Restore word                                     Outcome
                                                  RESTORE_FRAME, new record opened
 ``restore_first`` low, record open               Data word stored; the eighth closes the
                                                  record and makes it usable
-``restore_first`` low, no record open            Discarded, flag RESTORE_FRAME
+``restore_first`` low, no record open            Taken and discarded, flag RESTORE_FRAME
 Any word during a core reset                     Not taken (``restore_ready`` low)
 ================================================ ===========================================
 
 After a core reset no record is open, so the ingress discards words until a
-header. RESTORE descriptors take records in arrival order.
+header. RESTORE descriptors take records in arrival order. The header's slot
+field must equal the slot of the RESTORE that takes the record. On a mismatch
+the RESTORE is dropped, the record is discarded, the slot is left unchanged
+and the flag RESTORE_SLOT is set. This catches a DMA and a west source that
+fell out of step across a core reset.
 
 3.5 AHB during either reset
 ---------------------------
@@ -258,14 +276,24 @@ Transfer                 Reset state              Response
 Any                      Fabric reset asserted    Not taken, ``ahb_hreadyout`` high
 ID or unmapped address   Core reset asserted      OKAY, normal data
 Core register            Core reset asserted      ERROR (two cycles), no effect
-Core register            Core reset asserted      The request is dropped, ERROR is
-                         during its wait states   returned, the core never performs it
+Core register            Core reset asserted      ERROR, and the core never performs
+                         during its wait states   it. If the acknowledge was already
+                                                  on its way, OKAY with the result
 Core register            Fabric reset during the  The core completes it with the
                          wait states              payload it was raised with, or not
                                                   at all. Never with other data
-Any, first cycle after   Either reset released    Served normally
+Any, first cycle after   Either reset ended       Served normally
 a reset
 ======================== ======================== ===================================
+
+A reset ends inside the block, not at the pin. The fabric reset ends on the
+second ``hclk`` edge after ``hresetn`` rises, and an AHB master must not start
+a transfer to the block before the third ``hclk`` cycle after the release of
+``hresetn``. The core reset ends for the core ports on the second ``clk`` edge
+after ``rst_n`` rises. The fabric side sees it end at most three ``hclk`` edges
+later, and a core-register access that starts earlier gets ERROR. Core
+registers can therefore be accessed from the fifth ``hclk`` cycle after
+``rst_n`` rises.
 
 4 Registers
 ===========
@@ -295,7 +323,8 @@ Address Name          Access Reset      Fields
                                         clear the four counters, reads 0
 0x008   CHUNK         RW     0x00000006 [3:0] CHUNK_LOG2, chunk length 2^CHUNK_LOG2 steps
 0x00C   ERROR         RW1C   0x00000000 [0] DESC_RANGE [1] SCATTER_RANGE [2] SCATTER_UNEXPECTED
-                                        [3] INACTIVE [4] RESTORE_FRAME. Sticky, write 1 clears
+                                        [3] INACTIVE [4] RESTORE_FRAME [5] RESTORE_SLOT.
+                                        Sticky, write 1 clears
 0x010   GATHERS       RO     0x00000000 STEP gathers issued (wraps)
 0x014   STALLS        RO     0x00000000 Cycles with ``in_valid`` high and ``in_ready`` low
 0x018   SNAPSHOTS     RO     0x00000000 Records whose last word the DMA has taken

@@ -245,7 +245,10 @@ Restore records arrive on the north restore channel in the snapshot format.
 The restore ingress keeps the header in its FIFO and writes the data words into
 the restore staging SRAM. A record becomes usable once its eighth data word is
 written. A RESTORE descriptor waits until a record is usable, then takes it.
-The descriptor, not the header, names the page. The decompressor turns each
+The header's slot must match the descriptor's. Otherwise the RESTORE is
+dropped, the record is discarded and the flag ``RESTORE_SLOT`` is set, so that
+a DMA and a west source that fell out of step across a core reset cannot load
+one request's state into another's page. The decompressor turns each
 data word into one state beat, which is written through the write crossbar in
 a cycle with no scatter beat. While a restore has beats left, no new gather
 issues, so the scatters in flight drain and the restore completes within about
@@ -324,12 +327,12 @@ The block has two clocks. The AHB fabric clock is asynchronous to the core
 clock, and every crossing between them goes through a two-flop synchronizer or
 is held stable under the request and acknowledge handshake of section 7.3.
 
-========= ============================== ================= ============
-Port      Use                            Functional period Shift period
-========= ============================== ================= ============
-``clk``   Core clock                     909 ps (1.1 GHz)  5 ns
+========= ============================== ================== ============
+Port      Use                            Functional period  Shift period
+========= ============================== ================== ============
+``clk``   Core clock                     909 ps (1.1 GHz)   5 ns
 ``hclk``  AHB fabric clock               1,250 ps (800 MHz) 5 ns
-========= ============================== ================= ============
+========= ============================== ================== ============
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5%
 OCV on cells and nets. Sign-off is at SS, 0.63 V and 100 C for setup, and at FF
@@ -382,6 +385,11 @@ from before the reset therefore arrives while the core is in reset and is
 ignored. A shorter reset could let a stale beat match the tags of a new step
 and be written as its state.
 
+The core reset ends on the second ``clk`` edge after ``rst_n`` rises, when the
+synchronizer releases it. A gather in progress when the reset arrives ends
+without its last beats, and the datapath takes the next beat 0 as the start of
+a new gather.
+
 While the core is in reset, ``in_ready``, ``gather_valid``, ``snap_valid`` and
 ``restore_ready`` are low, and scatter beats are ignored. The core reset clears
 the slot table (every slot inactive), the pipelines, the staging pointers and
@@ -410,7 +418,10 @@ with, never with a cleared or changing one. Sixteen ``hclk`` cycles (20 ns)
 cover that request's synchronization into the core, its execution and the
 return and fall of its acknowledge, about eight ``clk`` and four ``hclk``
 cycles. During the fabric reset ``ahb_hreadyout`` is high and no transfer is
-taken. A fabric reset alone leaves the core running.
+taken. The fabric reset ends on the second ``hclk`` edge after ``hresetn``
+rises, so the AHB master must start no transfer to the block before the third
+``hclk`` cycle after the release. A fabric reset alone leaves the core
+running.
 
 7.4 Both resets
 ---------------
@@ -486,7 +497,9 @@ straps, which carry the block's supply pins. The SRAMs alone draw 110 mW (22 x
 columns, so the straps are denser over the two bank columns. Each rail is fed
 across the footprint of the tile's bumps, on a 50 um pitch, with several points
 on the M9 straps under each bump's pad rather than one. Static IR drop must
-stay within 3% of the supply on each rail. At 0.7 V that is 21 mV. The grid is
+stay within 3% of the supply on each rail. Sign-off computes the drop at the
+typical corner, where 3% of 0.7 V is 21 mV. At the slow corner's 0.63 V the
+same share is 18.9 mV, so the floorplan check aims at the lower figure. The grid is
 checked for static drop on the floorplan, before placement, with 5 mW per SRAM.
 In a hierarchy the limit would be shared between the levels, because their
 drops add. This block is flat and takes the whole 3%.
