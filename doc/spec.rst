@@ -204,7 +204,9 @@ NaN                              Taken as zero
 Near the top of the BF16 range a value can round to 64 x 2^122 = 2^128, which
 is not finite (the largest finite value 255 x 2^120 takes E = 249 and q = 64).
 The decompressor and the model clamp that magnitude to 255 x 2^120 and keep the
-sign. The error of the clamped value is 2^120, within the bound of 2^121.
+sign. The error of the clamped value is 2^120, within the bound of 2^121. A
+restore record from elsewhere can hold larger codes (E = 255, say), so every
+restored magnitude of 2^128 or more is clamped the same way.
 Apart from that clamp, decompression is exact, because q has at most seven
 significant bits and q x 2^(E-127) is always a BF16 value (a subnormal one for
 q = 1 and E = 0).
@@ -296,11 +298,14 @@ The issue stage turns each gather into eight beats in order, and it may run
 one gather ahead. The scheduler looks at a window of the four oldest beats that
 still have unread words, across gathers. A beat enters the window only when one
 of eight assembly slots is free, and it leaves the window when its last read is
-scheduled. Its assembly slot is held until the beat leaves the east output
-register. Keeping the scheduling window apart from the assembly slots lets the
-four-beat window advance while earlier beats are still in the five-cycle read
-pipeline. A window that held beats until they were sent would be occupied for
-at least five cycles a beat and would limit a gather to about ten cycles.
+scheduled. Its assembly slot is freed on the edge that loads the beat into the
+east output register, and can take a new beat in the same cycle. Keeping the
+scheduling window apart from the assembly slots lets the four-beat window
+advance while earlier beats are still in the five-cycle read pipeline. A window
+that held beats until they were sent would be occupied for at least five cycles
+a beat and would limit a gather to about ten cycles. Holding a slot until its
+beat had left the output register (seven edges a beat) gave up to 9.7 cycles a
+gather in the cycle model, against 8.6 with the release above.
 
 In each cycle the banks that a scatter or restore beat writes are held. Then,
 for each beat of the window, oldest first, every unread word whose bank is free
