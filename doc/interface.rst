@@ -255,11 +255,14 @@ Restore word                                     Outcome
 ``restore_first`` low, record open               Data word stored; the eighth closes the
                                                  record and makes it usable
 ``restore_first`` low, no record open            Taken and discarded, flag RESTORE_FRAME
+                                                 (no flag before the first header after
+                                                 a core reset)
 Any word during a core reset                     Not taken (``restore_ready`` low)
 ================================================ ===========================================
 
 After a core reset no record is open, so the ingress discards words until a
-header. RESTORE descriptors take records in arrival order. The header's slot
+header without flagging them. One restore runs at a time, and RESTORE
+descriptors take records in arrival order. The header's slot
 field must equal the slot of the RESTORE that takes the record. On a mismatch
 the RESTORE is dropped, the record is discarded, the slot is left unchanged
 and the flag RESTORE_SLOT is set. This catches a DMA and a west source that
