@@ -16,16 +16,17 @@ module core_registers (
     output logic [31:0] bridge_rdata,
 
     output logic [3:0]  chunk_log2,
-    output logic        count_enable,
     input  logic        event_gather,
     input  logic        event_stall,
     input  logic        event_snapshot,
     input  logic        event_restore,
-    input  logic [4:0]  error_set,
+    input  logic [5:0]  error_set,
     output logic [5:0]  slot_select,
     input  logic [31:0] slot_status,
     input  logic [4:0]  num_banks
 );
+
+    logic count_enable;
 
     localparam logic [3:0] CONTROL_INDEX     = 4'd1;
     localparam logic [3:0] CHUNK_INDEX       = 4'd2;
@@ -65,19 +66,19 @@ module core_registers (
     // Control registers
     // ------------------------------------------------------------------------
 
-    logic [4:0] error_flags;
-    logic [4:0] error_clear;
+    logic [5:0] error_flags;
+    logic [5:0] error_clear;
     logic       clear_counters;
 
     assign clear_counters = write_access && bridge_index == CONTROL_INDEX && bridge_wdata[1];
-    assign error_clear = (write_access && bridge_index == ERROR_INDEX) ? bridge_wdata[4:0] : 5'd0;
+    assign error_clear = (write_access && bridge_index == ERROR_INDEX) ? bridge_wdata[5:0] : 6'd0;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             count_enable <= 1'b1;
             chunk_log2 <= 4'd6;
             slot_select <= 6'd0;
-            error_flags <= 5'd0;
+            error_flags <= 6'd0;
         end else begin
             if (write_access && bridge_index == CONTROL_INDEX)
                 count_enable <= bridge_wdata[0];
@@ -123,7 +124,7 @@ module core_registers (
         case (bridge_index)
             CONTROL_INDEX:     read_value = {31'd0, count_enable};
             CHUNK_INDEX:       read_value = {28'd0, chunk_log2};
-            ERROR_INDEX:       read_value = {27'd0, error_flags};
+            ERROR_INDEX:       read_value = {26'd0, error_flags};
             GATHERS_INDEX:     read_value = event_count[0];
             STALLS_INDEX:      read_value = event_count[1];
             SNAPSHOTS_INDEX:   read_value = event_count[2];

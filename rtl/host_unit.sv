@@ -22,12 +22,11 @@ module host_unit (
     output logic [31:0] ahb_hrdata,
 
     output logic [3:0]  chunk_log2,
-    output logic        count_enable,
     input  logic        event_gather,
     input  logic        event_stall,
     input  logic        event_snapshot,
     input  logic        event_restore,
-    input  logic [4:0]  error_set,
+    input  logic [5:0]  error_set,
     output logic [5:0]  slot_select,
     input  logic [31:0] slot_status,
     input  logic [4:0]  num_banks
@@ -109,7 +108,6 @@ module host_unit (
         .bridge_acknowledge (acknowledge_core),
         .bridge_rdata       (bridge_rdata),
         .chunk_log2         (chunk_log2),
-        .count_enable       (count_enable),
         .event_gather       (event_gather),
         .event_stall        (event_stall),
         .event_snapshot     (event_snapshot),

@@ -16,6 +16,7 @@ module restore_ingress (
 
     output logic         record_complete,
     output logic [15:0]  record_step,
+    output logic [7:0]   record_slot,
     output logic [127:0] record_exponents,
     input  logic         record_start,
     input  logic         record_release,
@@ -147,11 +148,13 @@ module restore_ingress (
 
     logic [127:0] header_exponents [8];
     logic [15:0]  header_step [8];
+    logic [7:0]   header_slot [8];
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_header
         logic         entry_clk;
         logic [127:0] exponents;
         logic [15:0]  step;
+        logic [7:0]   slot;
 
         clock_gate u_entry_gate (
             .clk         (clk),
@@ -163,14 +166,17 @@ module restore_ingress (
         always_ff @(posedge entry_clk) begin
             exponents <= word_data[127:0];
             step <= word_data[159:144];
+            slot <= word_data[135:128];
         end
 
         assign header_exponents[entry] = exponents;
         assign header_step[entry] = step;
+        assign header_slot[entry] = slot;
     end
 
     assign record_exponents = header_exponents[head_pointer];
     assign record_step = header_step[head_pointer];
+    assign record_slot = header_slot[head_pointer];
 
     // ------------------------------------------------------------------------
     // Staging memory

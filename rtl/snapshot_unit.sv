@@ -30,7 +30,9 @@ module snapshot_unit #(
 
     output logic         record_ok,
     output logic [15:0]  record_step,
+    output logic [7:0]   record_slot,
     input  logic         restore_start,
+    input  logic         restore_discard,
     output logic         restore_beat_valid,
     output logic [2:0]   restore_beat,
     output logic [511:0] restore_beat_data,
@@ -111,9 +113,10 @@ module snapshot_unit #(
         .frame_error      (frame_error),
         .record_complete  (record_complete),
         .record_step      (record_step),
+        .record_slot      (record_slot),
         .record_exponents (record_exponents),
-        .record_start     (restore_start),
-        .record_release   (record_release),
+        .record_start     (restore_start | restore_discard),
+        .record_release   (record_release | restore_discard),
         .read_request     (read_request),
         .read_word        (read_word),
         .read_grant       (read_grant),
@@ -147,6 +150,7 @@ module snapshot_unit #(
 
     credit_taken_when_free: assert property (@(posedge clk) disable iff (reset) !credit_take || credit_ok);
     restore_started_when_ready: assert property (@(posedge clk) disable iff (reset) !restore_start || record_ok);
+    record_discarded_when_ready: assert property (@(posedge clk) disable iff (reset) !restore_discard || (record_ok && !restore_start));
     compress_slot_in_range: assert property (@(posedge clk) disable iff (reset) !compress_valid || {1'b0, compress_slot} < 7'(4 * NUM_BANKS));
 
 endmodule
