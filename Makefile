@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan, placement and checks of Becrux-PSC
+# ============================================================================
+
+include tools/flow.mk
+
+SYNTH_DIR  := build/synth
+LAYOUT_DIR := build/layout
+HASH_DIR   := $(LAYOUT_DIR)/hash
+NETLIST    ?= $(SYNTH_DIR)/becrux_psc.v
+SDC_FUNC   := constraints/func.sdc
+SDC_SHIFT  := constraints/shift.sdc
+SETTINGS   := flow/settings.tcl
+PYTHON     ?= python3
+export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
+
+.PHONY: all synth floorplan ir place check-floorplan picture model bench FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan
+
+# ---------------------------------------------------------------- content hashes
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each .inputs file holds the sha256 of the stage's inputs and is rewritten
+# only when a sum changes, so that its date moves with the content alone.
+$(HASH_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $*"; fi
+
+FORCE:
+
+# Run one layout stage and keep its log beside the checkpoint.
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "stage $(1)"
+	@$(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- synthesis
+$(HASH_DIR)/synth.inputs: tools/synth.tcl design.json $(SDC_FUNC) $(wildcard rtl/*.sv)
+
+$(SYNTH_DIR)/becrux_psc.v: $(HASH_DIR)/synth.inputs
+	$(SYNTH_RUN)
+
+synth: $(NETLIST)
+
+# ---------------------------------------------------------------- floorplan
+$(HASH_DIR)/floorplan.inputs: flow/floorplan.tcl $(SETTINGS) $(NETLIST)
+$(HASH_DIR)/macros.inputs:    flow/macros.tcl    $(SETTINGS) $(LAYOUT_DIR)/floorplan.odb
+$(HASH_DIR)/pins.inputs:      flow/pins.tcl      $(SETTINGS) $(LAYOUT_DIR)/macros.odb
+$(HASH_DIR)/scan_swap.inputs: flow/scan_swap.tcl $(SETTINGS) $(LAYOUT_DIR)/pins.odb
+$(HASH_DIR)/pdn.inputs:       flow/pdn.tcl       $(SETTINGS) $(LAYOUT_DIR)/scan_swap.odb
+
+$(LAYOUT_DIR)/%.odb: $(HASH_DIR)/%.inputs
+	$(call layout_stage,$*)
+
+floorplan: $(LAYOUT_DIR)/pdn.odb
+
+# ---------------------------------------------------------------- IR drop
+$(HASH_DIR)/ir_check.inputs: flow/ir_check.tcl $(SETTINGS) $(LAYOUT_DIR)/pdn.odb
+
+$(LAYOUT_DIR)/ir_check.rpt: $(HASH_DIR)/ir_check.inputs
+	$(call layout_stage,ir_check)
+
+ir: $(LAYOUT_DIR)/ir_check.rpt
+	@cat $<
+
+# ---------------------------------------------------------------- placement
+$(HASH_DIR)/place_global.inputs: flow/place_global.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/pdn.odb
+$(HASH_DIR)/scan_stitch.inputs:  flow/scan_stitch.tcl  $(SETTINGS) $(LAYOUT_DIR)/place_global.odb
+$(HASH_DIR)/place_detail.inputs: flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/scan_stitch.odb
+
+# Slow-corner timing of a checkpoint, one session a mode
+$(HASH_DIR)/place_global_func.inputs:  flow/report_timing.tcl $(SETTINGS) $(SDC_FUNC)  $(LAYOUT_DIR)/place_global.odb
+$(HASH_DIR)/place_global_shift.inputs: flow/report_timing.tcl $(SETTINGS) $(SDC_SHIFT) $(LAYOUT_DIR)/place_global.odb
+$(HASH_DIR)/place_detail_func.inputs:  flow/report_timing.tcl $(SETTINGS) $(SDC_FUNC)  $(LAYOUT_DIR)/place_detail.odb
+$(HASH_DIR)/place_detail_shift.inputs: flow/report_timing.tcl $(SETTINGS) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
+
+$(LAYOUT_DIR)/%_func.rpt: $(HASH_DIR)/%_func.inputs
+	@STAGE=$* MODE=func $(PNR_RUN) flow/report_timing.tcl > $(LAYOUT_DIR)/$*_func.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_func.log; exit 1; }
+
+$(LAYOUT_DIR)/%_shift.rpt: $(HASH_DIR)/%_shift.inputs
+	@STAGE=$* MODE=shift $(PNR_RUN) flow/report_timing.tcl > $(LAYOUT_DIR)/$*_shift.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_shift.log; exit 1; }
+
+TIMING_REPORTS := $(foreach stage,place_global place_detail,$(foreach mode,func shift,$(LAYOUT_DIR)/$(stage)_$(mode).rpt))
+
+place: $(LAYOUT_DIR)/place_detail.odb $(TIMING_REPORTS)
+	@echo "overflow at global placement: $$($(PNR_OVERFLOW) $(LAYOUT_DIR)/place_global.log)"
+	@for report in $(TIMING_REPORTS); do \
+	    awk '/^(stage|mode|utilization_pct|worst_slack_ps|tns_ps) / { printf "%s %s  ", $$1, $$2 } END { print "" }' $$report; \
+	done
+
+# ---------------------------------------------------------------- checks
+check-floorplan: $(LAYOUT_DIR)/place_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place_detail.def --settings $(SETTINGS)
+
+picture: doc/layout.png
+
+doc/layout.png: $(LAYOUT_DIR)/place_detail.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/place_detail.def PICTURE=$@ \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# ---------------------------------------------------------------- model and bench
+model:
+	$(PYTHON) -m pytest -q model/tests
+	bash model/murphi/run.sh
+
+bench:
+	$(BENCH_RUN)
