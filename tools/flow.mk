@@ -1,0 +1,18 @@
+# ============================================================================
+# flow.mk
+# Tool commands behind the Makefile targets
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# ---------------------------------------------------------------- layout
+# The router takes OpenROAD scripts. One run at a time, on 8 pinned cores.
+PNR_CORES ?= 0-7
+PNR_RUN    = taskset -c $(PNR_CORES) laypnr -threads 8 -exit
+
+# Placement density overflow, as the placer prints it at the end
+PNR_OVERFLOW = sed -n 's/.*GPL-1019\] Final overflow: *//p'
+
+# ---------------------------------------------------------------- testbench
+BENCH_RUN = $(MAKE) --no-print-directory -f tools/bench.mk
