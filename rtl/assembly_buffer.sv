@@ -10,8 +10,8 @@ module assembly_buffer
     input  logic                    reset,
     input  logic                    scan_en,
 
-    // Beat entry into the window
-    input  logic                    entry_valid,
+    // Beat entry into the window, up to two consecutive beats
+    input  logic [1:0]              entry_taken,
     input  logic [2:0]              entry_beat,
     output logic [BEATS-1:0]        slot_free,
 
@@ -70,6 +70,8 @@ module assembly_buffer
 
     // A slot is offered again in the cycle its beat moves to the output
     // register, since the next occupant's words arrive five edges later.
+    // Its word and tap flags are cleared on that edge rather than on entry,
+    // which keeps the taken flags off these registers.
     always_comb begin
         slot_free = ~held;
         if (send) begin
@@ -90,6 +92,7 @@ module assembly_buffer
         end else begin
             if (send) begin
                 held[send_beat] <= 1'b0;
+                present[send_beat] <= '0;
                 send_beat <= send_beat + 3'd1;
                 if (send_beat == 3'd7) begin
                     send_parity <= ~send_parity;
@@ -99,9 +102,11 @@ module assembly_buffer
                 issue_parity <= ~issue_parity;
             end
             for (int b = 0; b < BEATS; b++) begin
-                if (entry_valid & (entry_beat == 3'(b))) begin
+                if (entry_taken[0] & (entry_beat == 3'(b))) begin
                     held[b] <= 1'b1;
-                    present[b] <= '0;
+                end
+                if (entry_taken[1] & (entry_beat + 3'd1 == 3'(b))) begin
+                    held[b] <= 1'b1;
                 end
                 for (int l = 0; l < LANES; l++) begin
                     if (lane_valid[l] & (lane_beat[l] == 3'(b))) begin
@@ -110,7 +115,7 @@ module assembly_buffer
                 end
             end
             for (int c = 0; c < CONV_BEATS; c++) begin
-                if (entry_valid & (entry_beat == 3'(c))) begin
+                if (send & (send_beat == 3'(c))) begin
                     tap_present[c] <= 1'b0;
                 end
                 if (window_valid & (window_position == 2'(c))) begin

@@ -160,11 +160,11 @@ module becrux_psc
     // Issue stage
     // ========================================================================
     logic [3:0]           chunk_log2;
-    logic                 window_room;
     logic [BEATS-1:0]     assembly_free;
-    logic                 entry_valid;
+    logic [1:0]           entry_offer;
     logic [SLOT_BITS-1:0] entry_page;
     logic [2:0]           entry_beat;
+    logic [1:0]           entry_taken;
     logic                 gather_issue;
     logic [STEP_BITS-1:0] gather_issue_step;
     logic                 gather_issue_fresh;
@@ -202,11 +202,11 @@ module becrux_psc
         .table_write     (issue_table_write),
         .table_value     (issue_table_value),
         .chunk_log2      (chunk_log2),
-        .window_room     (window_room),
         .assembly_free   (assembly_free),
-        .entry_valid     (entry_valid),
+        .entry_offer     (entry_offer),
         .entry_page      (entry_page),
         .entry_beat      (entry_beat),
+        .entry_taken     (entry_taken),
         .gather_issue    (gather_issue),
         .gather_step     (gather_issue_step),
         .gather_fresh    (gather_issue_fresh),
@@ -249,10 +249,10 @@ module becrux_psc
     ) u_gather_scheduler (
         .clk         (clk),
         .reset       (core_reset),
-        .entry_valid (entry_valid),
+        .entry_offer (entry_offer),
         .entry_page  (entry_page),
         .entry_beat  (entry_beat),
-        .window_room (window_room),
+        .entry_taken (entry_taken),
         .held_banks  (held_banks),
         .read_enable (read_enable),
         .read_row    (read_row),
@@ -463,7 +463,7 @@ module becrux_psc
         .clk             (clk),
         .reset           (core_reset),
         .scan_en         (scan_en),
-        .entry_valid     (entry_valid),
+        .entry_taken     (entry_taken),
         .entry_beat      (entry_beat),
         .slot_free       (assembly_free),
         .issue_valid     (gather_issue),

@@ -11,11 +11,11 @@ module gather_scheduler
     input  logic                 clk,
     input  logic                 reset,
 
-    // Beat entry
-    input  logic                 entry_valid,
+    // Beat entry, up to two consecutive beats of one gather
+    input  logic [1:0]           entry_offer,
     input  logic [SLOT_BITS-1:0] entry_page,
     input  logic [2:0]           entry_beat,
-    output logic                 window_room,
+    output logic [1:0]           entry_taken,
 
     // Banks written this cycle
     input  logic [NUM_BANKS-1:0] held_banks,
@@ -43,20 +43,24 @@ module gather_scheduler
     logic [NUM_BANKS-1:0] window_bank    [WINDOW_DEPTH][LANES];
     logic [BANK_BITS-1:0] window_index   [WINDOW_DEPTH][LANES];
 
-    // New entry, mapped one cycle ahead of its first read
-    logic [ROW_BITS-1:0]  new_row;
-    logic [NUM_BANKS-1:0] new_wrap;
-    logic [NUM_BANKS-1:0] new_bank [LANES];
-    logic [BANK_BITS-1:0] new_index [LANES];
+    // New entries, mapped one cycle ahead of their first read
+    logic [2:0]           new_beat  [2];
+    logic [ROW_BITS-1:0]  new_row   [2];
+    logic [NUM_BANKS-1:0] new_wrap  [2];
+    logic [NUM_BANKS-1:0] new_bank  [2][LANES];
+    logic [BANK_BITS-1:0] new_index [2][LANES];
 
     always_comb begin
-        new_row = beat_base_row(entry_page, entry_beat, BANK_COUNT);
-        new_wrap = '0;
-        for (int l = 0; l < LANES; l++) begin
-            new_index[l] = beat_lane_bank(entry_page, entry_beat, 3'(l), BANK_COUNT);
-            new_bank[l] = NUM_BANKS'(bank_one_hot(new_index[l]));
-            if (beat_lane_wraps(entry_page, entry_beat, 3'(l), BANK_COUNT)) begin
-                new_wrap = new_wrap | new_bank[l];
+        for (int e = 0; e < 2; e++) begin
+            new_beat[e] = entry_beat + 3'(e);
+            new_row[e] = beat_base_row(entry_page, new_beat[e], BANK_COUNT);
+            new_wrap[e] = '0;
+            for (int l = 0; l < LANES; l++) begin
+                new_index[e][l] = beat_lane_bank(entry_page, new_beat[e], 3'(l), BANK_COUNT);
+                new_bank[e][l] = NUM_BANKS'(bank_one_hot(new_index[e][l]));
+                if (beat_lane_wraps(entry_page, new_beat[e], 3'(l), BANK_COUNT)) begin
+                    new_wrap[e] = new_wrap[e] | new_bank[e][l];
+                end
             end
         end
     end
@@ -162,11 +166,10 @@ module gather_scheduler
     // Window update
     // ------------------------------------------------------------------------
     // Beats whose last word was read this cycle leave; the rest move towards
-    // position 0 in order, and the entering beat is placed behind them.
+    // position 0 in order, and the entering beats are placed behind them.
     logic [LANES-1:0] unread_after [WINDOW_DEPTH];
     logic             survive      [WINDOW_DEPTH];
     logic [2:0]       rank         [WINDOW_DEPTH+1];
-    logic [2:0]       occupancy;
 
     always_comb begin
         rank[0] = '0;
@@ -177,14 +180,10 @@ module gather_scheduler
         end
     end
 
-    always_comb begin
-        occupancy = '0;
-        for (int i = 0; i < WINDOW_DEPTH; i++) begin
-            occupancy = occupancy + 3'(window_valid[i]);
-        end
-    end
-
-    assign window_room = occupancy < 3'(WINDOW_DEPTH);
+    // Room counts the beats that stay after this cycle's reads. The taken
+    // flags go only to registers beside the window, never to a clock gate.
+    assign entry_taken[0] = entry_offer[0] & (rank[WINDOW_DEPTH] < 3'(WINDOW_DEPTH));
+    assign entry_taken[1] = entry_offer[1] & (rank[WINDOW_DEPTH] < 3'(WINDOW_DEPTH - 1));
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < WINDOW_DEPTH; p++) begin
@@ -197,15 +196,28 @@ module gather_scheduler
             logic [NUM_BANKS-1:0] next_bank [LANES];
             logic [BANK_BITS-1:0] next_index [LANES];
 
-            take_new = entry_valid & (rank[WINDOW_DEPTH] == 3'(p));
-            next_valid = take_new;
-            next_beat = take_new ? entry_beat : '0;
-            next_unread = take_new ? '1 : '0;
-            next_row = take_new ? new_row : '0;
-            next_wrap = take_new ? new_wrap : '0;
+            next_valid = 1'b0;
+            next_beat = '0;
+            next_unread = '0;
+            next_row = '0;
+            next_wrap = '0;
             for (int l = 0; l < LANES; l++) begin
-                next_bank[l] = take_new ? new_bank[l] : '0;
-                next_index[l] = take_new ? new_index[l] : '0;
+                next_bank[l] = '0;
+                next_index[l] = '0;
+            end
+            for (int e = 0; e < 2; e++) begin
+                take_new = entry_offer[e] & (rank[WINDOW_DEPTH] + 3'(e) == 3'(p));
+                if (take_new) begin
+                    next_valid = 1'b1;
+                    next_beat = next_beat | new_beat[e];
+                    next_unread = '1;
+                    next_row = next_row | new_row[e];
+                    next_wrap = next_wrap | new_wrap[e];
+                    for (int l = 0; l < LANES; l++) begin
+                        next_bank[l] = next_bank[l] | new_bank[e][l];
+                        next_index[l] = next_index[l] | new_index[e][l];
+                    end
+                end
             end
             for (int i = p; i < WINDOW_DEPTH; i++) begin
                 if (survive[i] & (rank[i] == 3'(p))) begin

@@ -27,11 +27,11 @@ module issue_stage
     input  logic [3:0]           chunk_log2,
 
     // Beat entry into the scheduling window
-    input  logic                 window_room,
     input  logic [BEATS-1:0]     assembly_free,
-    output logic                 entry_valid,
+    output logic [1:0]           entry_offer,
     output logic [SLOT_BITS-1:0] entry_page,
     output logic [2:0]           entry_beat,
+    input  logic [1:0]           entry_taken,
 
     // Gather description for the east output
     output logic                 gather_issue,
@@ -83,8 +83,7 @@ module issue_stage
     logic [1:0]           generator_head;
     logic [1:0]           generator_fill;
 
-    logic                 generator_fire;
-    logic                 generator_free;
+    logic [3:0]           generator_next;
     logic                 step_issue;
     logic                 prime_run;
     logic                 start_run;
@@ -98,10 +97,11 @@ module issue_stage
     logic                 source_valid;
     logic [SLOT_BITS-1:0] source_page;
     logic [2:0]           source_beat;
-    logic [1:0]           source_head;
-    logic [1:0]           source_fill;
-    logic                 entry_fire;
+    logic                 pair_allowed;
     logic [1:0]           fill_next;
+
+    logic                 port_pending;
+    logic [1:0]           port_beat;
 
     // ------------------------------------------------------------------------
     // Descriptor decode
@@ -125,27 +125,25 @@ module issue_stage
             source_valid = 1'b1;
             source_page = generator_page;
             source_beat = generator_beat;
-            source_head = generator_head;
-            source_fill = generator_fill;
         end else begin
             source_valid = step_issue;
             source_page = slot;
             source_beat = 3'd0;
-            source_head = lookup_entry.head;
-            source_fill = lookup_entry.fill;
         end
     end
 
-    assign generator_fire = generator_valid & window_room & assembly_free[generator_beat];
-    assign generator_free = ~generator_valid | (generator_fire & (generator_beat == 3'd7));
-    assign entry_fire = source_valid & window_room & assembly_free[source_beat];
+    // A second beat is offered only from beat 3 on, because beats 0 to 3
+    // share the single window bank port.
+    assign pair_allowed = generator_valid & (generator_beat >= 3'd3) & (generator_beat != 3'd7);
+    assign entry_offer[0] = source_valid & assembly_free[source_beat];
+    assign entry_offer[1] = entry_offer[0] & pair_allowed & assembly_free[generator_beat + 3'd1];
 
     // ------------------------------------------------------------------------
     // Operations at the head of the west interface
     // ------------------------------------------------------------------------
     assign drop_range = desc_valid & ~in_range;
     assign drop_inactive = idle & ((op == OP_STEP) | (op == OP_PRIME)) & ~lookup_entry.active;
-    assign step_issue = idle & (op == OP_STEP) & lookup_entry.active & generator_free & ~restore_active & (~due | credit_ok);
+    assign step_issue = idle & (op == OP_STEP) & lookup_entry.active & ~generator_valid & ~restore_active & (~due | credit_ok);
     assign prime_run = idle & (op == OP_PRIME) & lookup_entry.active & ~generator_valid;
     assign start_run = idle & (op == OP_START);
     assign restore_ready = idle & (op == OP_RESTORE) & ~restore_active & record_ok;
@@ -205,16 +203,21 @@ module issue_stage
     // ------------------------------------------------------------------------
     // Beat generator
     // ------------------------------------------------------------------------
+    // The next gather issues only once the generator is empty, so that the
+    // taken flags, which follow the reads of this cycle, stay off the
+    // descriptor and slot table paths.
+    assign generator_next = {1'b0, generator_beat} + 4'(entry_taken[0]) + 4'(entry_taken[1]);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             generator_valid <= 1'b0;
             generator_beat <= 3'd0;
         end else if (step_issue) begin
             generator_valid <= 1'b1;
-            generator_beat <= (entry_fire & ~generator_valid) ? 3'd1 : 3'd0;
-        end else if (generator_fire) begin
-            generator_valid <= generator_beat != 3'd7;
-            generator_beat <= generator_beat + 3'd1;
+            generator_beat <= entry_taken[0] ? 3'd1 : 3'd0;
+        end else if (generator_valid) begin
+            generator_valid <= ~generator_next[3];
+            generator_beat <= generator_next[2:0];
         end
     end
 
@@ -226,7 +229,6 @@ module issue_stage
         end
     end
 
-    assign entry_valid = entry_fire;
     assign entry_page = source_page;
     assign entry_beat = source_beat;
 
@@ -234,17 +236,28 @@ module issue_stage
     // Window bank operation
     // ------------------------------------------------------------------------
     // Beats 0 to 2 read the live taps, beat 3 writes the new tap at head + 3.
-    // A PRIME runs only while the generator is empty, so the port is free.
-    always_comb begin
-        window_valid = 1'b0;
-        window_write = 1'b0;
-        window_row = {source_page, source_head + source_beat[1:0]};
-        window_position = source_beat[1:0];
-        window_zero = {1'b0, source_beat[1:0]} < (3'd3 - {1'b0, source_fill});
-        if (entry_fire & (source_beat < 3'd4)) begin
-            window_valid = 1'b1;
-            window_write = source_beat == 3'd3;
+    // The access is made in the cycle after the beat enters the window, so
+    // that the taken flags reach no clock gate, and the tap still arrives two
+    // cycles before the state words. The generator then holds the gather,
+    // which keeps a PRIME off the port.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            port_pending <= 1'b0;
+        end else begin
+            port_pending <= entry_taken[0] & (source_beat < 3'd4);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        port_beat <= source_beat[1:0];
+    end
+
+    always_comb begin
+        window_valid = port_pending;
+        window_write = port_pending & (port_beat == 2'd3);
+        window_row = {generator_page, generator_head + port_beat};
+        window_position = port_beat;
+        window_zero = {1'b0, port_beat} < (3'd3 - {1'b0, generator_fill});
         if (prime_run) begin
             window_valid = 1'b1;
             window_write = 1'b1;
@@ -253,8 +266,10 @@ module issue_stage
     end
 
     assign tap_hold = step_issue;
-    assign tap_forward = entry_fire & (source_beat == 3'd3);
+    assign tap_forward = port_pending & (port_beat == 2'd3);
     assign tap_prime = prime_run;
+
+    prime_port_free: assert property (@(posedge clk) disable iff (reset) !(prime_run && port_pending));
 
     // ------------------------------------------------------------------------
     // Restore in progress
