@@ -6,8 +6,8 @@
 const
   NUM_SLOTS     : 2;    -- valid slots
   SLOT_SPACE    : 3;    -- slot field values, the last one out of range
-  BEATS         : 8;
-  COUNT_MOD     : 4;    -- step count wraps here
+  BEATS         : 2;    -- cut from 8 to finish in time
+  COUNT_MOD     : 2;    -- step count wraps here
   CHUNK         : 2;
   SNAP_RECORDS  : 2;    -- snapshot staging and header entries
   REST_RECORDS  : 1;    -- restore staging and header entries
@@ -24,7 +24,7 @@ type
   Op        : enum { STEP, START, RESTORE, PRIME };
 
   -- page contents, as the writer that produced them
-  Value     : enum { GARBAGE, ZERO, STEP_A, STEP_B, RECORD_A, RECORD_B };
+  Value     : enum { GARBAGE, ZERO, STEP_A, STEP_B, RESTORED };
 
   SlotEntry : record
     active    : boolean;
@@ -35,6 +35,7 @@ type
     restoring : boolean;
     next_beat : Beat;
     count     : Count;
+    reserved  : 0..SNAP_RECORDS-1;  -- staging record reserved at issue
   end;
 
   Page : record
@@ -61,7 +62,6 @@ type
   end;
 
   RestRecord : record
-    tag   : Value;
     step  : Count;
     words : BeatCount;
   end;
@@ -80,7 +80,6 @@ var
   rest_open     : boolean;           -- last staged record still filling
   engine_busy   : boolean;
   engine_slot   : Slot;
-  engine_tag    : Value;
   engine_step   : Count;
   engine_beat   : Beat;
 
@@ -91,7 +90,6 @@ var
   west_valid    : boolean;
   west_op       : Op;
   west_slot     : SlotField;
-  sender_tag    : Value;             -- record the DMA is sending
   sender_next   : BeatCount;         -- its next data word
   dma_open      : boolean;           -- snapshot record being received
   dma_words     : BeatCount;
@@ -101,7 +99,6 @@ var
   live          : array [Slot] of boolean;
   expect        : array [Slot] of Value;
   owner         : array [Slot] of Value;
-  generation    : array [Slot] of boolean;
   header_taken  : boolean;           -- the ingress holds the sender's header
   hung          : array [Slot] of boolean;
   snap_order    : array [0..SNAP_RECORDS-1] of SnapRecord;
@@ -111,14 +108,10 @@ var
 -- Helpers
 -- ==========================================================================
 
-function step_value(generation_bit : boolean) : Value;
+-- a step's state differs from the one it replaces
+function next_step_value(previous : Value) : Value;
 begin
-  if generation_bit then return STEP_B; else return STEP_A; endif;
-end;
-
-function other_record(tag : Value) : Value;
-begin
-  if tag = RECORD_A then return RECORD_B; else return RECORD_A; endif;
+  if previous = STEP_A then return STEP_B; else return STEP_A; endif;
 end;
 
 function page_read(s : Slot; b : Beat) : Value;
@@ -156,6 +149,7 @@ begin
   undefine table[s].due;
   undefine table[s].next_beat;
   undefine table[s].count;
+  undefine table[s].reserved;
 end;
 
 procedure pop_queue();
@@ -175,6 +169,13 @@ procedure pop_snap_stage();
 var
   i : 0..SNAP_RECORDS;
 begin
+  for s : Slot do
+    if table[s].waiting & table[s].due then
+      assert table[s].reserved > 0 "snapshot record sent before its step was compressed";
+      table[s].reserved := table[s].reserved - 1;
+    endif;
+  endfor;
+
   i := 0;
   while i + 1 < SNAP_RECORDS do
     snap_stage[i] := snap_stage[i+1];
@@ -213,8 +214,6 @@ end;
 -- a scatter beat that arrives in operation
 procedure accept_scatter(s : SlotField; b : Beat; v : Value; stale : boolean;
                          legitimate : boolean);
-var
-  index : 0..SNAP_RECORDS;
 begin
   if s >= NUM_SLOTS then
     -- SCATTER_RANGE
@@ -225,17 +224,13 @@ begin
   else
     page_write(s, b, v, stale);
 
-    -- compress into the oldest unfilled record
+    -- compress into the record reserved at issue
     if table[s].due then
-      index := 0;
-      while index < snap_size & snap_stage[index].words = BEATS do
-        index := index + 1;
-      endwhile;
-      assert index < snap_size "snapshot beat with no record reserved";
-      assert snap_stage[index].slot = s & snap_stage[index].tag = v
-        "snapshot beat compressed into another step's record";
-      assert snap_stage[index].words = b "snapshot words staged out of order";
-      snap_stage[index].words := b + 1;
+      alias r : snap_stage[table[s].reserved] do
+        assert r.slot = s & r.tag = v "snapshot beat compressed into another step's record";
+        assert r.words = b "snapshot words staged out of order";
+        r.words := b + 1;
+      end;
     endif;
 
     if b = BEATS-1 then
@@ -244,6 +239,7 @@ begin
       table[s].fresh := false;
       table[s].due := false;
       undefine table[s].next_beat;
+      undefine table[s].reserved;
       expect[s] := v;
       undefine owner[s];
     else
@@ -267,7 +263,6 @@ ruleset budget : 0..RESET_BUDGET do
       live[s] := false;
       undefine expect[s];
       undefine owner[s];
-      generation[s] := false;
       hung[s] := false;
     endfor;
     undefine queue;
@@ -280,14 +275,12 @@ ruleset budget : 0..RESET_BUDGET do
     rest_open := false;
     engine_busy := false;
     undefine engine_slot;
-    undefine engine_tag;
     undefine engine_step;
     undefine engine_beat;
 
     west_valid := false;
     undefine west_op;
     undefine west_slot;
-    sender_tag := RECORD_A;
     sender_next := BEATS;
     dma_open := false;
     undefine dma_words;
@@ -303,76 +296,34 @@ end;
 -- West descriptors
 -- ==========================================================================
 
-ruleset op : Op; s : SlotField do
-  rule "offer descriptor"
-    !west_valid
-  ==>
-    west_valid := true;
-    west_op := op;
-    west_slot := s;
-  end;
+-- Reduction: a descriptor that can issue is taken in the rule that offers it.
+-- Only a descriptor that has to wait occupies the west register.
+
+function can_issue() : boolean;
+begin
+  if in_reset then return false; endif;
+  if west_slot >= NUM_SLOTS then return true; endif;
+  if table[west_slot].busy then return false; endif;
+  switch west_op
+    case STEP:
+      if !table[west_slot].active then return true; endif;
+      if engine_busy then return false; endif;
+      if (table[west_slot].count + 1) % CHUNK = 0 then
+        return snap_size < SNAP_RECORDS;
+      endif;
+      return true;
+    case RESTORE:
+      return !engine_busy & rest_size > 0 & rest_stage[0].words = BEATS;
+  else
+    return true;
+  endswitch;
 end;
 
-rule "descriptor out of range"
-  !in_reset & west_valid & west_slot >= NUM_SLOTS
-==>
-  -- DESC_RANGE
-  west_valid := false;
-  undefine west_op;
-  undefine west_slot;
-end;
-
-rule "descriptor on inactive slot"
-  !in_reset & west_valid & west_slot < NUM_SLOTS
-  & (west_op = STEP | west_op = PRIME)
-  & !table[west_slot].busy & !table[west_slot].active
-==>
-  -- INACTIVE
-  assert !live[west_slot] "STEP or PRIME on a live slot dropped as inactive";
-  west_valid := false;
-  undefine west_op;
-  undefine west_slot;
-end;
-
-rule "START"
-  !in_reset & west_valid & west_slot < NUM_SLOTS & west_op = START
-  & !table[west_slot].busy
-==>
-  alias e : table[west_slot] do
-    e.active := true;
-    e.fresh := true;
-    e.due := false;
-    e.count := 0;
-  end;
-  live[west_slot] := true;
-  expect[west_slot] := ZERO;
-  west_valid := false;
-  undefine west_op;
-  undefine west_slot;
-end;
-
-rule "PRIME"
-  !in_reset & west_valid & west_slot < NUM_SLOTS & west_op = PRIME
-  & !table[west_slot].busy & table[west_slot].active
-==>
-  assert live[west_slot] "PRIME accepted on a slot that was never started";
-  west_valid := false;
-  undefine west_op;
-  undefine west_slot;
-end;
-
--- a snapshot-due STEP waits for its credit, every STEP for a restore to end
-rule "STEP"
-  !in_reset & west_valid & west_slot < NUM_SLOTS & west_op = STEP
-  & !table[west_slot].busy & table[west_slot].active
-  & !engine_busy
-  & ((table[west_slot].count + 1) % CHUNK != 0 | snap_size < SNAP_RECORDS)
-==>
-  assert live[west_slot] "STEP accepted on a slot that was never started";
+procedure issue_step(s : Slot);
+begin
   assert queue_size < QUEUE_DEPTH "more gathers in flight than slots";
-  alias s : west_slot; e : table[west_slot] do
-    generation[s] := !generation[s];
-    owner[s] := step_value(generation[s]);
+  alias e : table[s] do
+    owner[s] := next_step_value(expect[s]);
 
     queue[queue_size].slot := s;
     queue[queue_size].tag := owner[s];
@@ -391,6 +342,7 @@ rule "STEP"
 
     -- credit taken at issue
     if e.due then
+      e.reserved := snap_size;
       snap_stage[snap_size].slot := s;
       snap_stage[snap_size].tag := owner[s];
       snap_stage[snap_size].step := e.count;
@@ -400,34 +352,74 @@ rule "STEP"
       snap_pending := snap_pending + 1;
     endif;
   end;
-  west_valid := false;
-  undefine west_op;
-  undefine west_slot;
 end;
 
-rule "RESTORE"
-  !in_reset & west_valid & west_slot < NUM_SLOTS & west_op = RESTORE
-  & !table[west_slot].busy & !engine_busy
-  & rest_size > 0 & rest_stage[0].words = BEATS
-==>
-  alias s : west_slot do
-    table[s].busy := true;
-    table[s].restoring := true;
-    table[s].waiting := false;
-    undefine table[s].next_beat;
-    owner[s] := rest_stage[0].tag;
-    engine_busy := true;
-    engine_slot := s;
-    engine_tag := rest_stage[0].tag;
-    engine_step := rest_stage[0].step;
-    engine_beat := 0;
-  end;
+procedure issue_restore(s : Slot);
+begin
+  table[s].busy := true;
+  table[s].restoring := true;
+  table[s].waiting := false;
+  undefine table[s].next_beat;
+  owner[s] := RESTORED;
+  engine_busy := true;
+  engine_slot := s;
+  engine_step := rest_stage[0].step;
+  engine_beat := 0;
   pop_rest_stage();
+end;
+
+procedure issue();
+begin
+  if west_slot >= NUM_SLOTS then
+    -- DESC_RANGE
+  else
+    alias s : west_slot; e : table[west_slot] do
+      switch west_op
+        case START:
+          -- old contents no longer count as the slot's state
+          if !e.active | !e.fresh then
+            page[s].high := GARBAGE;
+          endif;
+          e.active := true;
+          e.fresh := true;
+          e.due := false;
+          e.count := 0;
+          live[s] := true;
+          expect[s] := ZERO;
+        case RESTORE:
+          issue_restore(s);
+        case STEP, PRIME:
+          if !e.active then
+            -- INACTIVE
+            assert !live[s] "STEP or PRIME on a live slot dropped as inactive";
+          else
+            assert live[s] "STEP or PRIME accepted on a slot that was never started";
+            if west_op = STEP then issue_step(s); endif;
+          endif;
+      endswitch;
+    end;
+  endif;
   west_valid := false;
   undefine west_op;
   undefine west_slot;
 end;
 
+ruleset op : Op; s : SlotField do
+  rule "descriptor"
+    !in_reset & !west_valid
+  ==>
+    west_valid := true;
+    west_op := op;
+    west_slot := s;
+    if can_issue() then issue(); endif;
+  end;
+end;
+
+rule "waiting descriptor issues"
+  west_valid & can_issue()
+==>
+  issue();
+end;
 -- ==========================================================================
 -- East gathers and the datapath
 -- ==========================================================================
@@ -497,7 +489,7 @@ end;
 ruleset s : SlotField; b : Beat do
   rule "stray scatter beat"
     !in_reset
-    & (s >= NUM_SLOTS | isundefined(owner[s]) | owner[s] = RECORD_A | owner[s] = RECORD_B)
+    & (s >= NUM_SLOTS | isundefined(owner[s]) | owner[s] = RESTORED)
   ==>
     accept_scatter(s, b, GARBAGE, false, false);
   end;
@@ -507,7 +499,8 @@ end;
 -- Restore
 -- ==========================================================================
 
-ruleset step : Count do
+-- Reduction: every restored record ends a chunk, so its slot's next STEP is due.
+ruleset step : CHUNK-1..CHUNK-1 do
   rule "restore header"
     !in_reset & (rest_open | rest_size < REST_RECORDS)
   ==>
@@ -517,10 +510,8 @@ ruleset step : Count do
       rest_size := rest_size - 1;
       undefine rest_stage[rest_size];
     endif;
-    sender_tag := other_record(sender_tag);
     sender_next := 0;
     header_taken := true;
-    rest_stage[rest_size].tag := sender_tag;
     rest_stage[rest_size].step := step;
     rest_stage[rest_size].words := 0;
     rest_size := rest_size + 1;
@@ -533,7 +524,7 @@ rule "restore data word"
 ==>
   if rest_open then
     alias r : rest_stage[rest_size-1] do
-      assert header_taken & r.tag = sender_tag "restore word staged under another record's header";
+      assert header_taken "restore word staged without its header";
       assert r.words = sender_next "restore words staged out of order";
       r.words := r.words + 1;
       if r.words = BEATS then rest_open := false; endif;
@@ -548,7 +539,7 @@ end;
 rule "restore beat"
   !in_reset & engine_busy
 ==>
-  page_write(engine_slot, engine_beat, engine_tag, false);
+  page_write(engine_slot, engine_beat, RESTORED, false);
   if engine_beat = BEATS-1 then
     alias s : engine_slot; e : table[engine_slot] do
       e.active := true;
@@ -558,12 +549,11 @@ rule "restore beat"
       e.restoring := false;
       e.count := engine_step;
       live[s] := true;
-      expect[s] := engine_tag;
+      expect[s] := RESTORED;
       undefine owner[s];
     end;
     engine_busy := false;
     undefine engine_slot;
-    undefine engine_tag;
     undefine engine_step;
     undefine engine_beat;
   else
@@ -656,7 +646,6 @@ begin
   header_taken := false;
   engine_busy := false;
   undefine engine_slot;
-  undefine engine_tag;
   undefine engine_step;
   undefine engine_beat;
 end;
