@@ -216,6 +216,11 @@ coverage.
      - Low
      - The specification names both figures. Sign-off computes the drop at the typical corner, and the floorplan check aims at the lower figure.
      - Flow stage ``ir``
+   * - DR-27
+     - Found by the message model: a lost scatter beat of a snapshot-due step leaves its staging record partial, and the next snapshot's beats are written into that record.
+     - Low
+     - None needed for data: the next snapshot rewrites all eight words and the header, so no record mixes two steps. One credit stays unused and the slot stays busy until a core reset, which the specification states.
+     - Bench run ``errors`` (lost beat)
 
 3 Checked and found sound
 =========================

@@ -535,3 +535,41 @@ sustained interval and the bank count, and its latency run prints the largest
 gather latency. The project's own scripts check the Vt mix (SLVT at most 35% of
 cells), the floorplan and scan targets, a scan shift simulation through every
 chain, and a four-state reset simulation.
+
+12 Protocol model check
+=======================
+
+Two Murphi models in ``model/murphi/`` were checked while the slot table and
+gather RTL were being written (``make model``, with the checker from the Debian
+package rumur). Both pass, and both were seen to fail on seeded faults.
+
+================== ============ ======== ===========================================
+Model              States       Time     Scope
+================== ============ ======== ===========================================
+``messages.m``     7.9 million  79 s     Descriptors, gathers, scatters, restores,
+                                         records and one core reset, at two slots
+                                         and two beats a page
+``issue_pipeline`` 9.4 million  173 s    Slot table read at issue and written at
+                                         scatter or restore completion, cycle by
+                                         cycle, at two slots
+================== ============ ======== ===========================================
+
+The message model checks ownership (a page is written only by the scatter of
+the step that gathered it, or by its restore), data, order and freedom from
+deadlock. It runs at two beats a page, because eight beats did not finish in
+ten minutes. It also leaves out the window, the AHB side, the exact datapath
+delay window and the error flags, whose cases it checks as assertions that a
+dropped message was not legitimate instead. The issue pipeline model leaves out
+resets, faults and the window.
+
+The checks settled these points, which the sections above state: a core
+reset must outlast every scatter in flight, or a stale beat is written as a
+new step's state (section 7.2). The scatter check must compare the beat index
+(section 4.3). The snapshot-due test uses the count at issue, not at a later
+cycle of a stall. One restore runs at a time, and the issue stage sees a
+completion one cycle later, with no bypass. The model also showed that a lost
+scatter beat of a snapshot-due step leaves a partial staging record. The next
+snapshot rewrites all eight words and the header of that record, so no record
+ever mixes two steps, but one credit stays unused until a core reset, and the
+slot with the lost beat stays busy until then. Each counterexample is a case
+of the testbench's ``errors`` and ``reset_core`` runs.
