@@ -154,8 +154,9 @@ Word   Bits       Content
 Block k holds values 16k to 16k+15 of the page (channel k). Codes are two's
 complement from -127 to +127. Value i is restored as q x 2^(E-127), where E is
 the exponent of its block, except that a magnitude of 2^128 or more is
-restored as 255 x 2^120 with its sign. On restore the header's slot field and bits 255:160
-are ignored.
+restored as 255 x 2^120 with its sign. On restore the header's slot field must match the
+RESTORE that takes the record (section 3.4), and bits 143:136 and 255:160 are
+ignored.
 
 2 Operations
 ============

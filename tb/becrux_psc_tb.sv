@@ -1,0 +1,2135 @@
+// ============================================================================
+// becrux_psc_tb.sv
+// Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module becrux_psc_tb;
+
+  import becrux_psc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  localparam real HCLK_PERIOD = 1.25;
+  localparam int SCATTER_LATENCY_MAX = 48;
+
+  // Datapath latency at which the cycle model's interval is worst at 16
+  // banks, with an assembly slot freed as its beat enters the east output
+  // register. A sweep by hand takes +scatter_latency=N.
+  localparam int WORKLOAD_LATENCY = 9;
+  localparam int CORE_RESET_CYCLES = 80;
+  localparam int FABRIC_RESET_CYCLES = 16;
+
+  real clk_period = 0.909;
+  string test_name = "";
+  int workload_latency = WORKLOAD_LATENCY;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [31:0]  in_desc = '0;
+  logic [255:0] in_tap = '0;
+
+  logic         gather_valid;
+  logic [2:0]   gather_beat;
+  logic [31:0]  gather_desc;
+  logic [15:0]  gather_step;
+  logic [767:0] gather_data;
+
+  logic         scatter_valid = 1'b0;
+  logic [5:0]   scatter_slot = '0;
+  logic [2:0]   scatter_beat = '0;
+  logic [511:0] scatter_data = '0;
+
+  logic         snap_valid;
+  logic         snap_ready = 1'b0;
+  logic         snap_first;
+  logic [255:0] snap_data;
+
+  logic         restore_valid = 1'b0;
+  logic         restore_ready;
+  logic         restore_first = 1'b0;
+  logic [255:0] restore_data = '0;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // Single slave on the bus, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  becrux_psc dut (
+    .clk           (clk),
+    .hclk          (hclk),
+    .rst_n         (rst_n),
+    .hresetn       (hresetn),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_desc       (in_desc),
+    .in_tap        (in_tap),
+    .gather_valid  (gather_valid),
+    .gather_beat   (gather_beat),
+    .gather_desc   (gather_desc),
+    .gather_step   (gather_step),
+    .gather_data   (gather_data),
+    .scatter_valid (scatter_valid),
+    .scatter_slot  (scatter_slot),
+    .scatter_beat  (scatter_beat),
+    .scatter_data  (scatter_data),
+    .snap_valid    (snap_valid),
+    .snap_ready    (snap_ready),
+    .snap_first    (snap_first),
+    .snap_data     (snap_data),
+    .restore_valid (restore_valid),
+    .restore_ready (restore_ready),
+    .restore_first (restore_first),
+    .restore_data  (restore_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.909;
+    if (!$value$plusargs("scatter_latency=%d", workload_latency))
+      workload_latency = WORKLOAD_LATENCY;
+  end
+
+  initial begin
+    #0.2;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // hclk starts off a clk edge and never lines up with it
+  initial begin
+    #0.537;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // ==========================================================================
+  // Failure reporting and watchdog
+  // ==========================================================================
+
+  int failures = 0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog after %0d cycles in %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  // ==========================================================================
+  // Bench model of the slot table and pages
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0]   desc;
+    logic [15:0]   step;
+    logic [1023:0] conv;
+    logic [5:0]    slot;
+    bit            due;
+    longint        accept_cycle;
+  } gather_expect_t;
+
+  typedef struct {
+    bit    is_set;
+    page_t page;
+  } slot_action_t;
+
+  typedef struct {
+    logic [31:0]  desc;
+    logic [255:0] tap;
+    longint       accept_cycle;
+  } west_item_t;
+
+  int valid_slots = 64;
+  int chunk_log2 = 6;
+
+  bit            model_active [64];
+  logic [15:0]   model_step [64];
+  int            model_head [64];
+  int            model_fill [64];
+  logic [255:0]  model_tap [64][4];
+  page_t         model_page [64];
+  int            scatter_expect [64];
+  bit            current_due [64];
+  logic [15:0]   current_step_after [64];
+  slot_action_t  slot_actions [64][$];
+
+  west_item_t     pending_model [$];
+  gather_expect_t expected_gathers [$];
+  record_t        staged_records [$];
+  record_t        expected_records [$];
+
+  logic [5:0] expected_flags = '0;
+  int         count_gathers = 0;
+  int         count_stalls = 0;
+  int         count_snapshots = 0;
+  int         count_restores = 0;
+  bit         count_enable = 1'b1;
+
+  // Zero fill of the live taps: position k reads zero while k < 3 - fill
+  function automatic logic [1023:0] window_field(input int slot, input logic [255:0] tap);
+    logic [1023:0] field;
+    field = '0;
+    for (int k = 0; k < 3; k++)
+      if (k >= 3 - model_fill[slot])
+        field[256*k +: 256] = model_tap[slot][(model_head[slot] + k) % 4];
+    field[768 +: 256] = tap;
+    return field;
+  endfunction
+
+  function automatic void window_write(input int slot, input logic [255:0] tap);
+    model_tap[slot][(model_head[slot] + 3) % 4] = tap;
+    model_head[slot] = (model_head[slot] + 1) % 4;
+    if (model_fill[slot] < 3)
+      model_fill[slot]++;
+  endfunction
+
+  // Starts and restores act on the page only after the slot's earlier
+  // gathers have had their scatter, as the busy rule orders them.
+  function automatic void settle(input int slot);
+    while (slot_actions[slot].size() > 0 && slot_actions[slot][0].is_set) begin
+      model_page[slot] = slot_actions[slot][0].page;
+      void'(slot_actions[slot].pop_front());
+    end
+  endfunction
+
+  function automatic void push_action(input int slot, input bit is_set, input page_t page);
+    slot_action_t action;
+    action.is_set = is_set;
+    action.page = page;
+    slot_actions[slot].push_back(action);
+    settle(slot);
+  endfunction
+
+  function automatic bit model_step_one(input west_item_t item);
+    logic [1:0] op;
+    int slot;
+    op = item.desc[1:0];
+    slot = int'(item.desc[7:2]);
+
+    if (slot >= valid_slots) begin
+      expected_flags[FLAG_DESC_RANGE] = 1'b1;
+      return 1'b1;
+    end
+
+    case (op)
+      OP_START: begin
+        model_active[slot] = 1'b1;
+        model_step[slot] = '0;
+        model_fill[slot] = 0;
+        push_action(slot, 1'b1, '0);
+      end
+
+      OP_RESTORE: begin
+        record_t record;
+        if (staged_records.size() == 0)
+          return 1'b0;
+        record = staged_records.pop_front();
+        if (record[135:128] != 8'(slot)) begin
+          expected_flags[FLAG_RESTORE_SLOT] = 1'b1;
+          return 1'b1;
+        end
+        model_active[slot] = 1'b1;
+        model_step[slot] = record_step(record);
+        model_fill[slot] = 0;
+        count_restores += count_enable;
+        push_action(slot, 1'b1, record_to_page(record));
+      end
+
+      OP_STEP: begin
+        gather_expect_t expect_item;
+        if (!model_active[slot]) begin
+          expected_flags[FLAG_INACTIVE] = 1'b1;
+          return 1'b1;
+        end
+        expect_item.desc = item.desc;
+        expect_item.step = model_step[slot];
+        expect_item.conv = window_field(slot, item.tap);
+        expect_item.slot = 6'(slot);
+        expect_item.due = ((32'(model_step[slot]) + 1) & ((32'd1 << chunk_log2) - 1)) == 0;
+        expect_item.accept_cycle = item.accept_cycle;
+        expected_gathers.push_back(expect_item);
+        window_write(slot, item.tap);
+        model_step[slot] = model_step[slot] + 16'd1;
+        count_gathers += count_enable;
+        push_action(slot, 1'b0, '0);
+      end
+
+      default: begin
+        if (!model_active[slot]) begin
+          expected_flags[FLAG_INACTIVE] = 1'b1;
+          return 1'b1;
+        end
+        window_write(slot, item.tap);
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void model_advance();
+    while (pending_model.size() > 0) begin
+      if (!model_step_one(pending_model[0]))
+        break;
+      void'(pending_model.pop_front());
+    end
+  endfunction
+
+  // Scatter acceptance as the design must judge it
+  function automatic void model_scatter(input int slot, input int beat, input logic [511:0] data);
+    if (slot >= valid_slots) begin
+      expected_flags[FLAG_SCATTER_RANGE] = 1'b1;
+      return;
+    end
+    if (scatter_expect[slot] < 0 || scatter_expect[slot] != beat) begin
+      expected_flags[FLAG_SCATTER_UNEXPECTED] = 1'b1;
+      return;
+    end
+    model_page[slot][512*beat +: 512] = data;
+    scatter_expect[slot]++;
+    if (beat == 7) begin
+      scatter_expect[slot] = -1;
+      if (current_due[slot])
+        expected_records.push_back(page_to_record(model_page[slot], 6'(slot), current_step_after[slot]));
+      if (slot_actions[slot].size() == 0 || slot_actions[slot][0].is_set)
+        fail($sformatf("bench: scatter completion of slot %0d with no gather pending", slot));
+      else
+        void'(slot_actions[slot].pop_front());
+      settle(slot);
+      request_done(slot);
+    end
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int s = 0; s < 64; s++) begin
+      model_active[s] = 1'b0;
+      model_step[s] = '0;
+      model_head[s] = 0;
+      model_fill[s] = 0;
+      scatter_expect[s] = -1;
+      current_due[s] = 1'b0;
+      slot_actions[s].delete();
+    end
+    pending_model.delete();
+    expected_gathers.delete();
+    staged_records.delete();
+    expected_records.delete();
+    expected_flags = '0;
+    count_gathers = 0;
+    count_stalls = 0;
+    count_snapshots = 0;
+    count_restores = 0;
+    count_enable = 1'b1;
+    chunk_log2 = 6;
+    request_ready.delete();
+  endfunction
+
+  // ==========================================================================
+  // Traffic state shared by the channel models
+  // ==========================================================================
+
+  typedef struct {
+    longint       due;
+    logic [5:0]   slot;
+    logic [2:0]   beat;
+    logic [511:0] data;
+    bit           apply;
+    int           generation;
+  } scatter_item_t;
+
+  typedef struct {
+    logic         first;
+    logic [255:0] data;
+  } restore_word_t;
+
+  west_item_t    west_queue [$];
+  scatter_item_t scatter_queue [$];
+  restore_word_t restore_queue [$];
+  restore_word_t restore_open_tail [$];
+  int            request_ready [$];
+  int            request_steps [64];
+  page_t         scatter_override [int];
+  bit [7:0]      withhold_mask [64];
+  scatter_item_t withheld [$];
+  page_t         last_new_page [64];
+  record_t       last_record = '0;
+  bit            match_vectors = 1'b0;
+  int            vector_records_seen = 0;
+
+  logic [63:0] seed = 64'h0;
+  int  west_gap_percent = 0;
+  int  restore_gap_percent = 0;
+  int  snap_ready_percent = 100;
+  bit  snap_hold = 1'b0;
+  int  latency_min = SCATTER_LATENCY_MAX;
+  int  latency_max = SCATTER_LATENCY_MAX;
+  bit  junk_when_idle = 1'b1;
+  longint last_scatter_due = 0;
+  int  generation = 0;
+
+  function automatic void request_done(input int slot);
+    if (request_steps[slot] > 0) begin
+      request_steps[slot]--;
+      request_ready.push_back(slot);
+    end
+  endfunction
+
+  function automatic logic [255:0] random_tap(input logic [63:0] key);
+    return {mix64(key ^ 64'd1), mix64(key ^ 64'd2), mix64(key ^ 64'd3), mix64(key ^ 64'd4)};
+  endfunction
+
+  function automatic void queue_scatter(input longint due, input int slot, input int beat,
+                                        input logic [511:0] data, input bit apply);
+    scatter_item_t item;
+    if (due <= last_scatter_due)
+      due = last_scatter_due + 1;
+    last_scatter_due = due;
+    item.due = due;
+    item.slot = 6'(slot);
+    item.beat = 3'(beat);
+    item.data = data;
+    item.apply = apply;
+    item.generation = generation;
+    scatter_queue.push_back(item);
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle channel models and checks
+  // ==========================================================================
+
+  int  reset_low_edges = 0;
+  int  reset_high_edges = 0;
+  bit  initial_reset_done = 1'b0;
+  bit  west_presenting = 1'b0;
+  int  gather_next_beat = 0;
+  bit  gather_stale = 1'b0;
+  gather_expect_t gather_current;
+  page_t gather_new_page;
+  longint gather_launch [$];
+  int  gather_latency_max = 0;
+  int  gathers_checked = 0;
+  int  records_checked = 0;
+  int  gather_latency_last = 0;
+  logic [255:0] snap_words [9];
+  int  snap_count = 0;
+  bit  snap_partial_stale = 1'b0;
+  int  restore_open_words = 0;
+  bit  restore_framed = 1'b0;
+  record_t restore_open_record;
+  int  restore_words_accepted = 0;
+  logic prev_snap_valid = 1'b0;
+  logic prev_snap_ready = 1'b0;
+  logic prev_snap_first = 1'b0;
+  logic [255:0] prev_snap_data = '0;
+
+  function automatic void check_reset_outputs();
+    if (reset_low_edges >= 5 || (rst_n && reset_high_edges < 3 && initial_reset_done)) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready not low during core reset");
+      if (gather_valid !== 1'b0)
+        fail("gather_valid not low during core reset");
+      if (snap_valid !== 1'b0)
+        fail("snap_valid not low during core reset");
+      if (restore_ready !== 1'b0)
+        fail("restore_ready not low during core reset");
+    end
+    if (initial_reset_done && $isunknown({in_ready, gather_valid, snap_valid, restore_ready}))
+      fail("unknown value on a core control output");
+  endfunction
+
+  function automatic void drive_scatter();
+    if (scatter_queue.size() > 0 && scatter_queue[0].due <= cycle) begin
+      scatter_item_t item;
+      item = scatter_queue.pop_front();
+      scatter_valid <= 1'b1;
+      scatter_slot <= item.slot;
+      scatter_beat <= item.beat;
+      scatter_data <= item.data;
+      if (item.apply && item.generation == generation)
+        model_scatter(int'(item.slot), int'(item.beat), item.data);
+    end else begin
+      scatter_valid <= 1'b0;
+      if (junk_when_idle) begin
+        scatter_slot <= 6'($urandom);
+        scatter_beat <= 3'($urandom);
+        scatter_data <= {16{$urandom}};
+      end
+    end
+  endfunction
+
+  function automatic void monitor_gather();
+    int beat;
+    int slot;
+    int latency;
+    logic [511:0] expected_state;
+    logic [255:0] expected_conv;
+
+    if (!initial_reset_done || gather_valid !== 1'b1)
+      return;
+    if ($isunknown({gather_beat, gather_desc, gather_step, gather_data})) begin
+      fail("unknown value on a gather beat");
+      return;
+    end
+    beat = int'(gather_beat);
+    if (!rst_n || reset_high_edges < 3) begin
+      gather_next_beat = 0;
+      queue_scatter(cycle + SCATTER_LATENCY_MAX - 1, int'(gather_desc[7:2]), beat, {16{$urandom}}, 1'b0);
+      return;
+    end
+    if (beat != gather_next_beat)
+      fail($sformatf("gather beat %0d where beat %0d was due", beat, gather_next_beat));
+    gather_next_beat = (beat + 1) % 8;
+
+    if (beat == 0) begin
+      gather_stale = 1'b0;
+      begin
+        if (expected_gathers.size() == 0) begin
+          fail($sformatf("unexpected gather, desc %h", gather_desc));
+          gather_stale = 1'b1;
+        end else begin
+          gather_current = expected_gathers.pop_front();
+          slot = int'(gather_current.slot);
+          latency = int'(cycle - 1 - gather_current.accept_cycle);
+          gather_latency_last = latency;
+          gather_launch.push_back(cycle);
+          gathers_checked++;
+          settle(slot);
+          if (slot_actions[slot].size() == 0 || slot_actions[slot][0].is_set)
+            fail($sformatf("bench: gather of slot %0d out of order", slot));
+          if (scatter_expect[slot] >= 0)
+            fail($sformatf("gather of slot %0d while its scatter is still open", slot));
+          scatter_expect[slot] = 0;
+          current_due[slot] = gather_current.due;
+          current_step_after[slot] = gather_current.step + 16'd1;
+          if (scatter_override.exists(slot * 65536 + int'(gather_current.step)))
+            gather_new_page = scatter_override[slot * 65536 + int'(gather_current.step)];
+          else
+            gather_new_page = random_page(seed ^ {16'(generation), 8'(slot), 16'(gather_current.step), 24'h5CA77E});
+          last_new_page[slot] = gather_new_page;
+        end
+      end
+    end
+
+    if (gather_stale) begin
+      queue_scatter(cycle + SCATTER_LATENCY_MAX - 1, int'(gather_desc[7:2]), beat, {16{$urandom}}, 1'b0);
+      return;
+    end
+
+    slot = int'(gather_current.slot);
+    if (gather_desc !== gather_current.desc || gather_step !== gather_current.step)
+      fail($sformatf("gather beat %0d of slot %0d: desc %h step %0d, expected desc %h step %0d", beat, slot,
+                     gather_desc, gather_step, gather_current.desc, gather_current.step));
+    expected_state = model_page[slot][512*beat +: 512];
+    expected_conv = beat < 4 ? gather_current.conv[256*beat +: 256] : '0;
+    if (gather_data[511:0] !== expected_state)
+      for (int lane = 0; lane < 8; lane++)
+        if (gather_data[64*lane +: 64] !== expected_state[64*lane +: 64])
+          fail($sformatf("slot %0d step %0d beat %0d lane %0d state %h, expected %h", slot, gather_current.step,
+                         beat, lane, gather_data[64*lane +: 64], expected_state[64*lane +: 64]));
+    if (gather_data[767:512] !== expected_conv)
+      fail($sformatf("slot %0d step %0d beat %0d convolution field %h, expected %h", slot, gather_current.step,
+                     beat, gather_data[767:512], expected_conv));
+
+    if (withhold_mask[slot][beat]) begin
+      scatter_item_t item;
+      item.due = 0;
+      item.slot = 6'(slot);
+      item.beat = 3'(beat);
+      item.data = gather_new_page[512*beat +: 512];
+      item.apply = 1'b1;
+      item.generation = generation;
+      withheld.push_back(item);
+    end else begin
+      queue_scatter(cycle + latency_min + int'($urandom % (latency_max - latency_min + 1)) - 1, slot, beat,
+                    gather_new_page[512*beat +: 512], 1'b1);
+    end
+  endfunction
+
+  function automatic void drive_west();
+    if (in_valid && in_ready === 1'b1) begin
+      west_presenting = 1'b0;
+      if (reset_low_edges >= 5 || (rst_n && reset_high_edges < 3))
+        fail("descriptor accepted while the core was in reset");
+      else if (rst_n) begin
+        west_item_t item;
+        item.desc = in_desc;
+        item.tap = in_tap;
+        item.accept_cycle = cycle;
+        pending_model.push_back(item);
+        model_advance();
+      end
+    end
+    if (rst_n && reset_high_edges >= 3 && in_valid && !in_ready && count_enable)
+      count_stalls++;
+
+    if (!west_presenting && west_queue.size() == 0 && request_ready.size() > 0) begin
+      west_item_t item;
+      int slot;
+      slot = request_ready.pop_front();
+      item.desc = {24'($urandom), 6'(slot), OP_STEP};
+      item.tap = random_tap(seed ^ {32'($urandom), 32'(slot)});
+      west_queue.push_back(item);
+    end
+
+    if (!west_presenting && west_queue.size() > 0 && int'($urandom % 100) >= west_gap_percent) begin
+      west_item_t item;
+      item = west_queue.pop_front();
+      in_valid <= 1'b1;
+      in_desc <= item.desc;
+      in_tap <= item.tap;
+      west_presenting = 1'b1;
+    end else if (!west_presenting) begin
+      in_valid <= 1'b0;
+      if (junk_when_idle) begin
+        in_desc <= $urandom;
+        in_tap <= {8{$urandom}};
+      end
+    end
+  endfunction
+
+  function automatic void monitor_snapshot();
+    if (initial_reset_done && rst_n && prev_snap_valid && !prev_snap_ready && reset_low_edges == 0) begin
+      if (!snap_valid || snap_first !== prev_snap_first || snap_data !== prev_snap_data)
+        fail("snapshot word changed or withdrawn before it was accepted");
+    end
+    prev_snap_valid = snap_valid;
+    prev_snap_ready = snap_ready;
+    prev_snap_first = snap_first;
+    prev_snap_data = snap_data;
+
+    if (initial_reset_done && snap_valid === 1'b1 && snap_ready) begin
+      if ($isunknown({snap_first, snap_data}))
+        fail("unknown value on a snapshot word");
+      if (snap_first) begin
+        if (snap_count != 0 && !snap_partial_stale)
+          fail("snapshot record cut short by a header");
+        snap_count = 0;
+        snap_partial_stale = 1'b0;
+      end else if (snap_count == 0) begin
+        fail("snapshot data word with no header before it");
+        return;
+      end
+      snap_words[snap_count] = snap_data;
+      snap_count++;
+      if (snap_count == 9) begin
+        record_t record;
+        snap_count = 0;
+        for (int w = 0; w < 9; w++)
+          record[256*w +: 256] = snap_words[w];
+        if (rst_n && reset_high_edges >= 2) begin
+          count_snapshots += count_enable;
+          last_record = record;
+          if (expected_records.size() == 0)
+            fail($sformatf("unexpected snapshot record, header %h", record[255:0]));
+          else
+            check_record(record, expected_records.pop_front());
+          records_checked++;
+          if (match_vectors && record_overrides.exists(int'(record[135:128]))) begin
+            check_record(record, record_overrides[int'(record[135:128])]);
+            vector_records_seen++;
+          end
+        end
+      end
+    end
+
+    if (snap_hold)
+      snap_ready <= 1'b0;
+    else
+      snap_ready <= int'($urandom % 100) < snap_ready_percent;
+  endfunction
+
+  function automatic void check_record(input record_t record, input record_t expected);
+    if (record === expected)
+      return;
+    if (record[255:0] !== expected[255:0])
+      fail($sformatf("snapshot header %h, expected %h", record[255:0], expected[255:0]));
+    for (int w = 1; w < 9; w++)
+      if (record[256*w +: 256] !== expected[256*w +: 256])
+        fail($sformatf("snapshot of slot %0d word %0d: %h, expected %h", expected[133:128], w,
+                       record[256*w +: 256], expected[256*w +: 256]));
+  endfunction
+
+  function automatic void drive_restore();
+    if (restore_valid && restore_ready === 1'b1) begin
+      restore_word_t word;
+      word = restore_queue.pop_front();
+      restore_words_accepted++;
+      if (word.first) begin
+        if (restore_open_words != 0)
+          expected_flags[FLAG_RESTORE_FRAME] = 1'b1;
+        restore_framed = 1'b1;
+        restore_open_words = 1;
+        restore_open_record[255:0] = word.data;
+      end else if (restore_open_words == 0) begin
+        // words before the first header after a core reset are dropped quietly
+        if (restore_framed)
+          expected_flags[FLAG_RESTORE_FRAME] = 1'b1;
+      end else begin
+        restore_open_record[256*restore_open_words +: 256] = word.data;
+        restore_open_words++;
+        if (restore_open_words == 9) begin
+          restore_open_words = 0;
+          staged_records.push_back(restore_open_record);
+          model_advance();
+        end
+      end
+    end
+
+    if (restore_valid && !restore_ready)
+      return;
+    if (restore_queue.size() > 0 && int'($urandom % 100) >= restore_gap_percent) begin
+      restore_valid <= 1'b1;
+      restore_first <= restore_queue[0].first;
+      restore_data <= restore_queue[0].data;
+    end else begin
+      restore_valid <= 1'b0;
+      if (junk_when_idle) begin
+        restore_first <= 1'($urandom);
+        restore_data <= {8{$urandom}};
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_low_edges == 0) begin
+        model_core_reset();
+        generation++;
+        restore_open_words = 0;
+        restore_framed = 1'b0;
+        gather_next_beat = 0;
+      end
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+      if (reset_high_edges == 1 && snap_count != 0)
+        snap_partial_stale = 1'b1;
+    end
+
+    check_reset_outputs();
+    drive_scatter();
+    monitor_gather();
+    drive_west();
+    monitor_snapshot();
+    drive_restore();
+  end
+
+  // ==========================================================================
+  // AHB master
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_list [$];
+  logic prev_hresp_first = 1'b0;
+  int   fabric_low_edges = 0;
+
+  // The master acts on values sampled here, never on the ports directly,
+  // so that it sees the slave's outputs from before the edge.
+  logic        seen_hreadyout = 1'b1;
+  logic        seen_hresp = 1'b0;
+  logic [31:0] seen_hrdata = '0;
+  event        ahb_edge;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      fabric_low_edges++;
+    else
+      fabric_low_edges = 0;
+    if (fabric_low_edges >= 5 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail("AHB slave not idle OKAY during fabric reset");
+    if (initial_reset_done && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail("unknown value on AHB hreadyout or hresp");
+    if (hresetn && fabric_low_edges == 0) begin
+      if (prev_hresp_first && !(ahb_hresp && ahb_hreadyout))
+        fail("ERROR response not completed in its second cycle");
+      if (!prev_hresp_first && ahb_hresp && ahb_hreadyout && initial_reset_done)
+        fail("ERROR response without its first cycle");
+    end
+    prev_hresp_first = ahb_hresp && !ahb_hreadyout;
+    seen_hreadyout = ahb_hreadyout;
+    seen_hresp = ahb_hresp;
+    seen_hrdata = ahb_hrdata;
+    -> ahb_edge;
+  end
+
+  function automatic void ahb_drive_address(input int index);
+    if (index < 0) begin
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_haddr <= 12'($urandom);
+      ahb_hwrite <= 1'($urandom);
+      return;
+    end
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= ahb_list[index].addr;
+    ahb_hwrite <= ahb_list[index].write;
+    ahb_hsize <= ahb_list[index].size;
+  endfunction
+
+  // Runs ahb_list as back-to-back pipelined transfers
+  task automatic ahb_run();
+    int address_index;
+    int data_index;
+    int count;
+    count = ahb_list.size();
+    address_index = 0;
+    data_index = -1;
+    @(ahb_edge);
+    ahb_drive_address(0);
+    forever begin
+      @(ahb_edge);
+      if (seen_hreadyout) begin
+        if (data_index >= 0) begin
+          ahb_list[data_index].rdata = seen_hrdata;
+          ahb_list[data_index].error = seen_hresp;
+          if (!ahb_list[data_index].write && !seen_hresp && $isunknown(seen_hrdata))
+            fail($sformatf("unknown read data from AHB address %h", ahb_list[data_index].addr));
+        end
+        if (address_index < count) begin
+          data_index = address_index;
+          address_index++;
+        end else begin
+          data_index = -1;
+        end
+        ahb_drive_address(address_index < count ? address_index : -1);
+        if (data_index >= 0)
+          ahb_hwdata <= ahb_list[data_index].wdata;
+        else
+          ahb_hwdata <= $urandom;
+        if (data_index < 0)
+          break;
+      end else if (data_index >= 0) begin
+        ahb_list[data_index].waits++;
+        if (ahb_list[data_index].waits > 400) begin
+          fail($sformatf("AHB transfer to %h never completed", ahb_list[data_index].addr));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // One process runs every transfer list, so the sequence is not repeated
+  // at each call site.
+  bit ahb_busy = 1'b0;
+
+  initial forever begin
+    wait (ahb_busy);
+    ahb_run();
+    ahb_busy = 1'b0;
+  end
+
+  task automatic ahb_execute();
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+  endtask
+
+  function automatic void ahb_add(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input logic [2:0] size = 3'd2);
+    ahb_transfer_t transfer;
+    transfer.write = write;
+    transfer.addr = addr;
+    transfer.wdata = wdata;
+    transfer.size = size;
+    transfer.rdata = '0;
+    transfer.error = 1'b0;
+    transfer.waits = 0;
+    ahb_list.push_back(transfer);
+  endfunction
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] wdata, output bit error);
+    ahb_list.delete();
+    ahb_add(1'b1, addr, wdata);
+    ahb_execute();
+    error = ahb_list[0].error;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] rdata, output bit error);
+    ahb_list.delete();
+    ahb_add(1'b0, addr, '0);
+    ahb_execute();
+    rdata = ahb_list[0].rdata;
+    error = ahb_list[0].error;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] wdata);
+    bit error;
+    ahb_write(addr, wdata, error);
+    if (error)
+      fail($sformatf("ERROR response writing %h to %h", wdata, addr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    bit error;
+    ahb_read(addr, rdata, error);
+    if (error)
+      fail($sformatf("ERROR response reading %h", addr));
+    else if ((rdata & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, rdata, expected, mask));
+  endtask
+
+  task automatic set_chunk(input int value);
+    wait_idle(20000);
+    reg_write(REG_CHUNK, 32'(value));
+    chunk_log2 = value;
+  endtask
+
+  task automatic check_flags();
+    reg_expect(REG_ERROR, 32'(expected_flags));
+  endtask
+
+  task automatic clear_flags();
+    reg_write(REG_ERROR, 32'h3F);
+    expected_flags = '0;
+    reg_expect(REG_ERROR, 32'h0);
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_GATHERS, 32'(count_gathers));
+    reg_expect(REG_STALLS, 32'(count_stalls));
+    reg_expect(REG_SNAPSHOTS, 32'(count_snapshots));
+    reg_expect(REG_RESTORES, 32'(count_restores));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void send(input logic [1:0] op, input int slot);
+    west_item_t item;
+    item.desc = {24'($urandom), 6'(slot), op};
+    item.tap = random_tap(seed ^ {32'($urandom), 32'(slot)});
+    item.accept_cycle = 0;
+    west_queue.push_back(item);
+  endfunction
+
+  function automatic void send_record(input record_t record);
+    restore_word_t word;
+    for (int w = 0; w < 9; w++) begin
+      word.first = w == 0;
+      word.data = record[256*w +: 256];
+      restore_queue.push_back(word);
+    end
+  endfunction
+
+  function automatic bit bench_idle();
+    if (west_queue.size() != 0 || west_presenting || request_ready.size() != 0)
+      return 1'b0;
+    if (pending_model.size() != 0 || expected_gathers.size() != 0 || scatter_queue.size() != 0)
+      return 1'b0;
+    if (expected_records.size() != 0 || (snap_count != 0 && !snap_partial_stale) || restore_queue.size() != 0)
+      return 1'b0;
+    for (int s = 0; s < 64; s++)
+      if (scatter_expect[s] >= 0 || slot_actions[s].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!bench_idle()) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain: west %0d model %0d gathers %0d scatters %0d records %0d restore %0d",
+                       west_queue.size(), pending_model.size(), expected_gathers.size(), scatter_queue.size(),
+                       expected_records.size(), restore_queue.size()));
+        return;
+      end
+    end
+    cycles(12);
+  endtask
+
+  task automatic reset_both(input int core_cycles);
+    rst_n <= 1'b0;
+    hresetn <= 1'b0;
+    cycles(core_cycles);
+    rst_n <= 1'b1;
+    hresetn <= 1'b1;
+    cycles(8);
+  endtask
+
+  function automatic void launch_request(input int slot, input int steps);
+    request_steps[slot] = steps - 1;
+    request_ready.push_back(slot);
+  endfunction
+
+  task automatic start_requests(input int first, input int count, input int steps);
+    for (int s = first; s < first + count; s++) begin
+      send(OP_START, s);
+      launch_request(s, steps);
+    end
+  endtask
+
+  function automatic void stop_requests();
+    for (int s = 0; s < 64; s++)
+      request_steps[s] = 0;
+    request_ready.delete();
+  endfunction
+
+  function automatic real interval_over(input int first, input int last);
+    if (last >= gather_launch.size() || first >= last)
+      return 0.0;
+    return real'(gather_launch[last] - gather_launch[first]) / real'(last - first);
+  endfunction
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic read_params(output int banks);
+    logic [31:0] params;
+    bit error;
+    ahb_read(REG_PARAMS, params, error);
+    banks = int'(params[4:0]);
+    if (error || banks < 12 || banks > 16) begin
+      fail($sformatf("PARAMS reads %h", params));
+      banks = 16;
+    end
+    valid_slots = 4 * banks;
+    if (int'(params[15:8]) != valid_slots)
+      fail($sformatf("PARAMS slot count %0d with %0d banks", params[15:8], banks));
+  endtask
+
+  task automatic test_workload();
+    int banks;
+    int steps;
+    int first;
+    int last;
+    real interval;
+
+    read_params(banks);
+    latency_min = workload_latency;
+    latency_max = workload_latency;
+    junk_when_idle = 1'b1;
+    steps = 72;
+
+    // Random chunk phases, set by restoring a record with that step count
+    for (int s = 0; s < valid_slots; s++) begin
+      logic [15:0] offset;
+      offset = 16'($urandom % 64);
+      send_record(page_to_record(random_page(seed ^ 64'(s) ^ 64'hABCD_0000), 6'(s), offset));
+      send(OP_RESTORE, s);
+    end
+    for (int s = 0; s < valid_slots; s += 2)
+      repeat (3) send(OP_PRIME, s);
+    wait_idle(20000);
+
+    gather_launch.delete();
+    for (int s = 0; s < valid_slots; s++)
+      launch_request(s, steps);
+    wait_idle(200000);
+
+    first = 4 * valid_slots;
+    last = gather_launch.size() - 4 * valid_slots;
+    interval = interval_over(first, last);
+    note($sformatf("workload: %0d gathers, steady state over gathers %0d to %0d, %0d snapshot records",
+                   gather_launch.size(), first, last, count_snapshots));
+    if (gather_launch.size() != steps * valid_slots)
+      fail($sformatf("workload gave %0d gathers, expected %0d", gather_launch.size(), steps * valid_slots));
+    note($sformatf("workload: datapath latency %0d cycles", workload_latency));
+    $display("FIGURE gather_interval %0.3f", interval);
+    $display("FIGURE state_banks %0d", banks);
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: aligned chunk boundaries
+  // ==========================================================================
+
+  task automatic test_aligned();
+    int banks;
+    real interval;
+    int gathers_before;
+    int stalls_before;
+
+    read_params(banks);
+    latency_min = workload_latency;
+    latency_max = workload_latency;
+
+    // Every request reaches its boundary in the same round
+    gather_launch.delete();
+    start_requests(0, valid_slots, 66);
+    wait_idle(200000);
+    interval = interval_over(valid_slots, 65 * valid_slots);
+    note($sformatf("aligned: %0d gathers, %0d records", gather_launch.size(), count_snapshots));
+    $display("FIGURE aligned_gather_interval %0.3f", interval);
+    check_counters();
+
+    // Boundary round with the snapshot channel held, then released
+    set_chunk(3);
+    snap_hold = 1'b1;
+    gathers_before = gathers_checked;
+    start_requests(0, valid_slots, 16);
+    while (gathers_checked - gathers_before < 7 * valid_slots + 8)
+      cycles(1);
+    stalls_before = count_stalls;
+    cycles(2000);
+    if (gathers_checked - gathers_before != 7 * valid_slots + 8)
+      fail($sformatf("%0d snapshot steps issued with the snapshot channel held, 8 fit in staging",
+                     gathers_checked - gathers_before - 7 * valid_slots));
+    if (count_stalls - stalls_before < 1900)
+      fail("west side did not stall while the snapshot channel was held");
+    note($sformatf("aligned: %0d gathers sent, %0d records held back", gathers_checked, expected_records.size()));
+    snap_hold = 1'b0;
+    snap_ready_percent = 60;
+    wait_idle(60000);
+    snap_ready_percent = 100;
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: gather latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int banks;
+    int worst [16];
+    int first_bank;
+    int row;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = SCATTER_LATENCY_MAX;
+    for (int b = 0; b < 16; b++)
+      worst[b] = -1;
+
+    // Fresh slots first, then slots holding state
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < valid_slots; s++) begin
+        if (pass == 0) begin
+          send(OP_START, s);
+          wait_idle(2000);
+        end
+        send(OP_STEP, s);
+        wait_idle(2000);
+        row = (64 * s) / banks;
+        first_bank = (64 * s + row) % banks;
+        if (gather_latency_last > worst[first_bank])
+          worst[first_bank] = gather_latency_last;
+        if (gather_latency_last > gather_latency_max)
+          gather_latency_max = gather_latency_last;
+        if (gather_latency_last > 8)
+          fail($sformatf("gather latency %0d cycles for slot %0d", gather_latency_last, s));
+      end
+    end
+
+    for (int b = 0; b < banks; b++)
+      if (worst[b] >= 0)
+        note($sformatf("first word on bank %0d: latency %0d", b, worst[b]));
+    $display("FIGURE gather_latency %0d", gather_latency_max);
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: operations
+  // ==========================================================================
+
+  task automatic expect_status(input int slot, input logic [31:0] expected, input logic [31:0] mask);
+    reg_write(REG_SLOT_SELECT, 32'(slot));
+    reg_expect(REG_SLOT_STATUS, expected, mask);
+  endtask
+
+  function automatic logic [31:0] idle_status(input int slot);
+    return {model_step[slot], 3'b000, 2'(model_fill[slot]), 2'(model_head[slot]), 3'b000, 5'b00000,
+            model_active[slot]};
+  endfunction
+
+  task automatic test_operations();
+    int banks;
+    record_t record;
+    real base_interval;
+    real restore_interval;
+    int mark;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = SCATTER_LATENCY_MAX;
+
+    // Same slot back to back, window filling from empty
+    send(OP_START, 0);
+    repeat (6) send(OP_STEP, 0);
+    send(OP_START, 1);
+    repeat (2) send(OP_PRIME, 1);
+    repeat (3) send(OP_STEP, 1);
+    wait_idle(5000);
+    expect_status(0, idle_status(0), 32'hFFFF_1FFF);
+    expect_status(1, idle_status(1), 32'hFFFF_1FFF);
+
+    // Restart of an active slot reads zeros again
+    send(OP_START, 0);
+    send(OP_STEP, 0);
+    send(OP_STEP, 0);
+    wait_idle(5000);
+
+    // Restore, prime and step, with and without a start before it
+    send_record(page_to_record(random_page(seed ^ 64'h0200), 6'd2, 16'd100));
+    send(OP_RESTORE, 2);
+    send(OP_STEP, 2);
+    repeat (3) send(OP_PRIME, 2);
+    send(OP_STEP, 2);
+    send(OP_START, 3);
+    send_record(page_to_record(random_page(seed ^ 64'h0300), 6'd3, 16'd7));
+    send(OP_RESTORE, 3);
+    repeat (3) send(OP_PRIME, 3);
+    repeat (4) send(OP_STEP, 3);
+    wait_idle(5000);
+    expect_status(2, idle_status(2), 32'hFFFF_1FFF);
+    expect_status(3, idle_status(3), 32'hFFFF_1FFF);
+
+    // Restore over a slot whose step is still in flight
+    send(OP_STEP, 0);
+    send_record(page_to_record(random_page(seed ^ 64'h0400), 6'd0, 16'd63));
+    send(OP_RESTORE, 0);
+    repeat (2) send(OP_STEP, 0);
+    wait_idle(5000);
+
+    // Step count wraps; the wrapping step is a chunk boundary
+    send_record(page_to_record(random_page(seed ^ 64'h0500), 6'd5, 16'hFFFF));
+    send(OP_RESTORE, 5);
+    repeat (3) send(OP_STEP, 5);
+    wait_idle(5000);
+    expect_status(5, idle_status(5), 32'hFFFF_1FFF);
+
+    // Step and prime on an inactive slot are dropped
+    check_flags();
+    expect_status(40, 32'h0, 32'hFFFF_1FFF);
+    send(OP_STEP, 40);
+    wait_idle(2000);
+    check_flags();
+    clear_flags();
+    send(OP_PRIME, 40);
+    wait_idle(2000);
+    check_flags();
+    expect_status(40, 32'h0, 32'hFFFF_1FFF);
+    clear_flags();
+    send(OP_START, 40);
+    send(OP_STEP, 40);
+    wait_idle(2000);
+    expect_status(40, idle_status(40), 32'hFFFF_1FFF);
+
+    // Restores under full traffic
+    gather_launch.delete();
+    start_requests(8, 56, 40);
+    while (gather_launch.size() < 56 * 10)
+      cycles(1);
+    mark = gather_launch.size();
+    cycles(56 * 9 * 8);
+    base_interval = interval_over(mark, gather_launch.size() - 1);
+    mark = gather_launch.size();
+    for (int r = 0; r < 8; r++) begin
+      send_record(page_to_record(random_page(seed ^ 64'(r) ^ 64'h0600), 6'(4 + r % 4), 16'(r * 3)));
+      send(OP_RESTORE, 4 + r % 4);
+      send(OP_STEP, 4 + r % 4);
+    end
+    cycles(56 * 9 * 8);
+    restore_interval = interval_over(mark, gather_launch.size() - 1);
+    wait_idle(60000);
+    note($sformatf("operations: interval %0.3f without restores, %0.3f with 8 restores", base_interval,
+                   restore_interval));
+    $display("FIGURE restore_traffic_interval %0.3f", restore_interval);
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: scatter and framing errors
+  // ==========================================================================
+
+  task automatic release_withheld(input int slot);
+    withhold_mask[slot] = '0;
+    while (withheld.size() > 0) begin
+      scatter_item_t item;
+      item = withheld.pop_front();
+      queue_scatter(cycle + 2, int'(item.slot), int'(item.beat), item.data, 1'b1);
+    end
+  endtask
+
+  task automatic test_errors();
+    int banks;
+    int held_gathers;
+    logic [511:0] junk;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = 30;
+    for (int s = 0; s < 4; s++) begin
+      send(OP_START, s);
+      send(OP_STEP, s);
+    end
+    wait_idle(5000);
+
+    // Scatter to a slot that is not waiting
+    junk = {16{$urandom}};
+    queue_scatter(cycle + 1, 0, 0, junk, 1'b1);
+    queue_scatter(cycle + 1, 0, 7, ~junk, 1'b1);
+    wait_idle(2000);
+    if (expected_flags != 5'b00100)
+      fail("bench: scatter to an idle slot not judged unexpected");
+    check_flags();
+    clear_flags();
+
+    // Repeated and early beats while the slot waits for beat 3
+    withhold_mask[1] = 8'b1111_1000;
+    send(OP_STEP, 1);
+    while (scatter_expect[1] != 3 || scatter_queue.size() != 0)
+      cycles(1);
+    cycles(10);
+    expect_status(1, {model_step[1], 3'b000, 2'(model_fill[1]), 2'(model_head[1]), 3'd3, 1'b1, 1'b0, 1'b0,
+                      1'b0, 1'b1, 1'b1}, 32'hFFFF_1FFF);
+    queue_scatter(cycle + 1, 1, 1, {16{$urandom}}, 1'b1);
+    queue_scatter(cycle + 1, 1, 5, {16{$urandom}}, 1'b1);
+    queue_scatter(cycle + 1, 1, 0, {16{$urandom}}, 1'b1);
+    cycles(20);
+    check_flags();
+    release_withheld(1);
+    wait_idle(2000);
+    clear_flags();
+    send(OP_STEP, 1);
+    wait_idle(2000);
+
+    // Lost beat 6: beat 7 is dropped and the slot keeps waiting
+    withhold_mask[2] = 8'b0100_0000;
+    send(OP_STEP, 2);
+    while (scatter_expect[2] != 6 || scatter_queue.size() != 0)
+      cycles(1);
+    cycles(10);
+    check_flags();
+    expect_status(2, {model_step[2], 3'b000, 2'(model_fill[2]), 2'(model_head[2]), 3'd6, 1'b1, 1'b0, 1'b0,
+                      1'b0, 1'b1, 1'b1}, 32'hFFFF_1FFF);
+    held_gathers = gathers_checked;
+    send(OP_STEP, 2);
+    cycles(300);
+    if (gathers_checked != held_gathers)
+      fail("step to a slot still waiting for scatter was not held");
+    release_withheld(2);
+    queue_scatter(cycle + 3, 2, 7, last_new_page[2][512*7 +: 512], 1'b1);
+    wait_idle(3000);
+    check_flags();
+    clear_flags();
+
+    // Scatter to a slot under restore
+    send_record(page_to_record(random_page(seed ^ 64'h0E00), 6'd3, 16'd9));
+    cycles(30);
+    send(OP_RESTORE, 3);
+    for (int i = 0; i < 24; i++)
+      queue_scatter(cycle + 2 + i, 3, i % 8, {16{$urandom}}, 1'b1);
+    wait_idle(3000);
+    send(OP_STEP, 3);
+    wait_idle(3000);
+    check_flags();
+    clear_flags();
+
+    // Restore framing: data word with no header, then a header cut short
+    begin
+      restore_word_t word;
+      record_t record;
+      word.first = 1'b0;
+      word.data = {8{$urandom}};
+      restore_queue.push_back(word);
+      wait_idle(2000);
+      check_flags();
+      clear_flags();
+      record = page_to_record(random_page(seed ^ 64'h0F00), 6'd0, 16'd21);
+      for (int w = 0; w < 4; w++) begin
+        word.first = w == 0;
+        word.data = record[256*w +: 256];
+        restore_queue.push_back(word);
+      end
+      record = page_to_record(random_page(seed ^ 64'h0F01), 6'd0, 16'd22);
+      send_record(record);
+      send(OP_RESTORE, 0);
+      send(OP_STEP, 0);
+      wait_idle(3000);
+      check_flags();
+      clear_flags();
+    end
+
+    // A record whose header names another slot is discarded
+    send_record(page_to_record(random_page(seed ^ 64'h0F02), 6'd9, 16'd500));
+    send(OP_RESTORE, 1);
+    send(OP_STEP, 1);
+    send_record(page_to_record(random_page(seed ^ 64'h0F03), 6'd1, 16'd600));
+    send(OP_RESTORE, 1);
+    send(OP_STEP, 1);
+    wait_idle(3000);
+    check_flags();
+    clear_flags();
+
+    // Every page still holds what the bench wrote
+    for (int s = 0; s < 4; s++)
+      send(OP_STEP, s);
+    wait_idle(3000);
+    check_flags();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: snapshot records and restores
+  // ==========================================================================
+
+  logic [647:0] compress_vectors [4096];
+  logic [511:0] record_vectors [1024];
+  record_t      record_overrides [int];
+
+  task automatic test_snapshots();
+    int banks;
+    int blocks;
+    int records;
+    int pages;
+    int slot;
+    page_t page;
+    record_t received [$];
+    real worst_ratio;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = SCATTER_LATENCY_MAX;
+
+    // Bench compressor against the reference model's vectors
+    for (int i = 0; i < 4096; i++)
+      compress_vectors[i] = '1;
+    for (int i = 0; i < 1024; i++)
+      record_vectors[i] = '1;
+    $readmemh("tests/cases/compress_blocks.hex", compress_vectors);
+    $readmemh("tests/cases/snapshot_records.hex", record_vectors);
+    blocks = 0;
+    while (blocks < 4096 && compress_vectors[blocks] !== '1)
+      blocks++;
+    records = 0;
+    while (17 * records + 16 < 1024 && record_vectors[17 * records] !== '1)
+      records++;
+    if (blocks < 16 || records < 1)
+      fail($sformatf("vectors missing: %0d blocks, %0d records", blocks, records));
+    note($sformatf("snapshots: %0d vector blocks, %0d vector records", blocks, records));
+
+    worst_ratio = 0.0;
+    for (int i = 0; i < blocks; i++) begin
+      logic [255:0] input_block;
+      logic [135:0] packed_block;
+      logic [255:0] restored;
+      real ratio;
+      input_block = compress_vectors[i][255:0];
+      packed_block = compress_block(input_block);
+      restored = restore_block(packed_block[135:8], packed_block[7:0]);
+      if (packed_block !== compress_vectors[i][391:256] || restored !== compress_vectors[i][647:392])
+        fail($sformatf("block vector %0d: bench gives E %h q %h, vector E %h q %h", i, packed_block[7:0],
+                       packed_block[135:8], compress_vectors[i][263:256], compress_vectors[i][391:264]));
+      ratio = block_error_ratio(input_block, compress_vectors[i][647:392], compress_vectors[i][263:256]);
+      if (ratio > worst_ratio)
+        worst_ratio = ratio;
+      if (ratio > 1.0)
+        fail($sformatf("block vector %0d: error %0.3f half-LSBs", i, ratio));
+    end
+
+    // Every block through the design, one page per step with every step a boundary
+    set_chunk(0);
+    pages = (blocks + 15) / 16 + 1;
+    for (int p = 0; p < pages; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        int index;
+        index = 16 * p + k;
+        if (index < blocks)
+          page[256*k +: 256] = compress_vectors[index][255:0];
+        else
+          page[256*k +: 256] = {16'h7F7F, 16'h7F7E, 16'hFF7F, 16'hFF7E, 16'h0000, 16'h8000, 16'h0001, 16'h8001,
+                                16'h7F80, 16'hFF80, 16'h7FC1, 16'h3F80, 16'hBF80, 16'h0080, 16'h7F00, 16'hFF7F};
+      end
+      slot = p % 32;
+      scatter_override[slot * 65536 + int'(model_step[slot])] = page;
+      if (!model_active[slot])
+        send(OP_START, slot);
+      send(OP_STEP, slot);
+      wait_idle(3000);
+      received.push_back(last_record);
+      if (last_record !== page_to_record(page, 6'(slot), model_step[slot]))
+        fail($sformatf("page %0d: no matching record", p));
+      for (int k = 0; k < 16; k++) begin
+        real ratio;
+        ratio = block_error_ratio(page[256*k +: 256], restore_block(last_record[256*(1 + k/2) + 128*(k%2) +: 128],
+                                  last_record[8*k +: 8]), last_record[8*k +: 8]);
+        if (ratio > 1.0)
+          fail($sformatf("page %0d block %0d: error %0.3f half-LSBs", p, k, ratio));
+      end
+    end
+    scatter_override.delete();
+
+    // The records come back through the restore side
+    for (int p = 0; p < received.size(); p++) begin
+      send_record(received[p]);
+      send(OP_RESTORE, 32 + p % 32);
+      send(OP_STEP, 32 + p % 32);
+      if (p % 8 == 7)
+        wait_idle(5000);
+    end
+    wait_idle(5000);
+
+    // The reference records: a start and 64 steps at chunk 64
+    set_chunk(6);
+    for (int r = 0; r < records; r++) begin
+      for (int b = 0; b < 8; b++)
+        page[512*b +: 512] = record_vectors[17 * r + b];
+      for (int w = 0; w < 9; w++)
+        record_overrides[r][256*w +: 256] = record_vectors[17 * r + 8 + w][255:0];
+      if (page_to_record(page, 6'(r % 64), 16'd64) !== record_overrides[r])
+        fail($sformatf("record vector %0d differs from the bench compressor", r));
+      scatter_override[(r % 64) * 65536 + 63] = page;
+    end
+    gather_launch.delete();
+    for (int r = 0; r < records && r < 64; r++) begin
+      send(OP_START, r);
+      launch_request(r, 64);
+    end
+    match_vectors = 1'b1;
+    wait_idle(100000);
+    match_vectors = 1'b0;
+    if (vector_records_seen != (records < 64 ? records : 64))
+      fail($sformatf("%0d of %0d reference records seen", vector_records_seen, records));
+    scatter_override.delete();
+
+    note($sformatf("snapshots: worst vector error %0.3f half-LSBs, %0d records", worst_ratio, count_snapshots));
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: register map
+  // ==========================================================================
+
+  task automatic test_ahb();
+    int banks;
+    logic [31:0] rdata;
+    bit error;
+    int stalls_before;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = 20;
+
+    // Reset values, then ID and wait states
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_CHUNK, 32'h6);
+    reg_expect(REG_ERROR, 32'h0);
+    check_counters();
+    reg_expect(REG_SLOT_SELECT, 32'h0);
+    reg_expect(REG_SLOT_STATUS, 32'h0);
+    reg_expect(REG_PARAMS, {16'h0, 8'(4 * banks), 3'b000, 5'(banks)});
+
+    ahb_list.delete();
+    ahb_add(1'b0, REG_ID, '0);
+    ahb_add(1'b0, REG_CHUNK, '0);
+    ahb_add(1'b0, REG_ID, '0);
+    ahb_add(1'b1, REG_SLOT_SELECT, 32'h0000_0025);
+    ahb_add(1'b0, REG_SLOT_SELECT, '0);
+    ahb_add(1'b0, REG_PARAMS, '0);
+    ahb_execute();
+    if (ahb_list[0].rdata !== ID_VALUE || ahb_list[2].rdata !== ID_VALUE)
+      fail("ID read back to back with a core register read");
+    if (ahb_list[1].rdata !== 32'h6 || ahb_list[4].rdata !== 32'h25)
+      fail($sformatf("pipelined core register reads %h %h", ahb_list[1].rdata, ahb_list[4].rdata));
+    for (int i = 0; i < 6; i++)
+      if (ahb_list[i].error)
+        fail($sformatf("pipelined transfer %0d ended in ERROR", i));
+    if (ahb_list[0].waits != 0)
+      fail($sformatf("ID read took %0d wait states", ahb_list[0].waits));
+    if (ahb_list[1].waits == 0 || ahb_list[3].waits == 0)
+      fail("core register access with no wait state");
+    note($sformatf("ahb: wait states ID %0d, core read %0d, core write %0d", ahb_list[0].waits,
+                   ahb_list[1].waits, ahb_list[3].waits));
+
+    // Read-only and unmapped addresses
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_PARAMS, 32'h0);
+    reg_expect(REG_PARAMS, {16'h0, 8'(4 * banks), 3'b000, 5'(banks)});
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      case (i)
+        0: address = 12'h02C;
+        1: address = 12'h030;
+        2: address = 12'h100;
+        3: address = 12'h800;
+        default: address = 12'hFFC;
+      endcase
+      reg_write(address, 32'hDEAD_BEEF);
+      reg_expect(address, 32'h0);
+    end
+
+    // Control and chunk fields
+    reg_write(REG_CHUNK, 32'hFFFF_FFF3);
+    reg_expect(REG_CHUNK, 32'h3);
+    reg_write(REG_CHUNK, 32'h6);
+    reg_write(REG_SLOT_SELECT, 32'hFFFF_FFFF);
+    reg_expect(REG_SLOT_SELECT, 32'h3F);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1);
+
+    // Transfer sizes other than a word end in ERROR and do nothing
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_list.delete();
+      ahb_add(1'b1, REG_CHUNK, 32'h1, 3'(size));
+      ahb_add(1'b0, REG_CHUNK, '0, 3'(size));
+      ahb_add(1'b0, REG_ID, '0, 3'(size));
+      ahb_add(1'b1, REG_ID, '0, 3'(size));
+      ahb_add(1'b0, REG_CHUNK, '0);
+      ahb_execute();
+      for (int i = 0; i < 4; i++)
+        if (!ahb_list[i].error)
+          fail($sformatf("hsize %0d transfer %0d answered OKAY", size, i));
+      if (ahb_list[4].error || ahb_list[4].rdata !== 32'h6)
+        fail($sformatf("CHUNK after hsize %0d write reads %h", size, ahb_list[4].rdata));
+    end
+
+    // Counters follow the traffic
+    start_requests(0, 8, 12);
+    send(OP_STEP, 20);
+    for (int i = 0; i < 3; i++)
+      send(OP_STEP, 0);
+    send_record(page_to_record(random_page(seed ^ 64'h0A00), 6'd9, 16'd63));
+    send(OP_RESTORE, 9);
+    send(OP_STEP, 9);
+    wait_idle(20000);
+    check_counters();
+    check_flags();
+    if (count_gathers < 98 || count_stalls == 0 || count_snapshots != 1 || count_restores != 1)
+      fail($sformatf("counter traffic too thin: %0d %0d %0d %0d", count_gathers, count_stalls, count_snapshots,
+                     count_restores));
+
+    // Counting disabled
+    reg_write(REG_CONTROL, 32'h0);
+    count_enable = 1'b0;
+    start_requests(0, 4, 3);
+    wait_idle(5000);
+    check_counters();
+    reg_write(REG_CONTROL, 32'h1);
+    count_enable = 1'b1;
+
+    // Counters ignore writes and clear together
+    reg_write(REG_GATHERS, 32'h1234);
+    reg_write(REG_STALLS, 32'h1234);
+    check_counters();
+    reg_write(REG_CONTROL, 32'h3);
+    count_gathers = 0;
+    count_stalls = 0;
+    count_snapshots = 0;
+    count_restores = 0;
+    reg_expect(REG_CONTROL, 32'h1);
+    check_counters();
+
+    // Sticky flags, each cleared only by its own bit
+    send(OP_PRIME, 30);
+    begin
+      restore_word_t word;
+      word.first = 1'b0;
+      word.data = '0;
+      restore_queue.push_back(word);
+    end
+    queue_scatter(cycle + 2, 1, 3, '0, 1'b1);
+    wait_idle(2000);
+    reg_expect(REG_ERROR, 32'h1C);
+    reg_write(REG_ERROR, 32'h08);
+    reg_expect(REG_ERROR, 32'h14);
+    reg_write(REG_ERROR, 32'h03);
+    reg_expect(REG_ERROR, 32'h14);
+    reg_write(REG_ERROR, 32'h10);
+    reg_expect(REG_ERROR, 32'h04);
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    expected_flags = '0;
+    check_flags();
+
+    // Slot status through its states
+    send(OP_START, 12);
+    wait_idle(2000);
+    expect_status(12, 32'h0000_0005, 32'hFFFF_FFFF);
+    repeat (5) send(OP_STEP, 12);
+    wait_idle(3000);
+    expect_status(12, idle_status(12), 32'hFFFF_FFFF);
+    expect_status(0, idle_status(0), 32'hFFFF_1FFF);
+    set_chunk(0);
+    withhold_mask[12] = 8'b1111_0000;
+    send(OP_STEP, 12);
+    while (scatter_expect[12] != 4 || scatter_queue.size() != 0)
+      cycles(1);
+    cycles(10);
+    expect_status(12, idle_status(12) | 32'h0000_012A, 32'hFFFF_FFFF);
+    release_withheld(12);
+    wait_idle(3000);
+    expect_status(12, idle_status(12), 32'hFFFF_FFFF);
+    set_chunk(6);
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+
+  // The west source withdraws its descriptor during the reset and the DMA
+  // keeps only the record it is in the middle of.
+  task automatic core_reset_pulse(input int length);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    stop_requests();
+    cycles(4);
+    west_queue.delete();
+    west_presenting = 1'b0;
+    while (restore_queue.size() > 1 && restore_queue[1].first == 1'b0)
+      restore_open_tail.push_back(restore_queue.pop_front());
+    if (restore_queue.size() > 0)
+      restore_open_tail.push_back(restore_queue.pop_front());
+    restore_queue = restore_open_tail;
+    restore_open_tail.delete();
+    cycles(length - 4);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input int length);
+    @(negedge hclk);
+    hresetn <= 1'b0;
+    repeat (length) @(negedge hclk);
+    hresetn <= 1'b1;
+  endtask
+
+  // Offers a descriptor and a scatter beat at the end of the core reset. The
+  // beat reaches the core on the second edge after the release, which is
+  // still in reset, or on the third, which is not.
+  function automatic void offer_every_port(input int slot, input bit third_edge);
+    send(OP_START, slot);
+    if (third_edge)
+      queue_scatter(cycle + 1, slot, 0, {16{$urandom}}, 1'b1);
+    else
+      queue_scatter(cycle, slot, 0, {16{$urandom}}, 1'b0);
+    snap_ready_percent = 100;
+  endfunction
+
+  // Core registers answer from the fifth hclk cycle after rst_n rises
+  task automatic read_core_after_reset(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] rdata;
+    bit error;
+    repeat (3) @(ahb_edge);
+    ahb_read(addr, rdata, error);
+    if (error)
+      fail($sformatf("register %h answers ERROR in the fifth hclk cycle after the core reset", addr));
+    else if (rdata !== expected)
+      fail($sformatf("register %h reads %h after reset, expected %h", addr, rdata, expected));
+  endtask
+
+  task automatic check_reset_registers();
+    reg_expect(REG_CHUNK, 32'h6);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect(REG_SLOT_SELECT, 32'h0);
+    check_flags();
+    check_counters();
+  endtask
+
+  int restore_feed = 0;
+
+  function automatic void feed_restore();
+    int slot;
+    slot = 40 + restore_feed % 8;
+    send_record(page_to_record(random_page(seed ^ 64'(restore_feed) ^ 64'h0C00), 6'(slot), 16'(restore_feed)));
+    send(OP_RESTORE, slot);
+    send(OP_STEP, slot);
+    restore_feed++;
+  endfunction
+
+  task automatic traffic_with_north(input int requests, input int steps);
+    set_chunk(2);
+    snap_ready_percent = 40;
+    restore_gap_percent = 40;
+    start_requests(0, requests, steps);
+    for (int r = 0; r < 4; r++)
+      feed_restore();
+  endtask
+
+  task automatic wait_mid_records(input int limit);
+    int waited;
+    waited = 0;
+    while (!(snap_count >= 2 && snap_count <= 7 && restore_open_words >= 2 && restore_open_words <= 7)) begin
+      if (restore_queue.size() < 10)
+        feed_restore();
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail("no cycle with both north channels in mid-record");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void quiet_channels();
+    snap_ready_percent = 100;
+    restore_gap_percent = 0;
+  endfunction
+
+  // ==========================================================================
+  // Test: core reset alone
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    bit error;
+    int okay_count;
+    int error_count;
+
+    latency_min = SCATTER_LATENCY_MAX;
+    latency_max = SCATTER_LATENCY_MAX;
+
+    // Mid-traffic and mid-record on both north channels. The datapath keeps
+    // returning beats for gathers sent before the reset.
+    traffic_with_north(24, 400);
+    cycles(300);
+    wait_mid_records(6000);
+    note($sformatf("reset_core: reset with %0d snapshot and %0d restore words of a record open", snap_count,
+                   restore_open_words));
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        cycles(10);
+        ahb_read(REG_CHUNK, rdata, error);
+        if (!error)
+          fail("core register read answered OKAY during core reset");
+        ahb_read(REG_ID, rdata, error);
+        if (error || rdata !== ID_VALUE)
+          fail("ID read failed during core reset");
+        ahb_read(12'h0F0, rdata, error);
+        if (error || rdata !== 32'h0)
+          fail("unmapped read failed during core reset");
+        ahb_write(REG_CHUNK, 32'h2, error);
+        if (!error)
+          fail("core register write answered OKAY during core reset");
+      end
+    join
+    offer_every_port(0, 1'b0);
+    read_core_after_reset(REG_CHUNK, 32'h6);
+    quiet_channels();
+    wait_idle(20000);
+    check_reset_registers();
+
+    // The restore side resynchronizes at a header, the snapshot side
+    // restarts at one.
+    traffic_with_north(16, 30);
+    wait_idle(40000);
+    quiet_channels();
+    check_counters();
+    check_flags();
+    clear_flags();
+
+    // Core reset in each cycle of a core register transfer
+    set_chunk(6);
+    okay_count = 0;
+    error_count = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      reg_write(REG_SLOT_SELECT, 32'h15);
+      fork
+        begin
+          case (offset % 3)
+            0: ahb_write(REG_CHUNK, 32'h3, error);
+            1: ahb_write(REG_SLOT_SELECT, 32'h2A, error);
+            default: ahb_read(REG_CHUNK, rdata, error);
+          endcase
+          if (error)
+            error_count++;
+          else
+            okay_count++;
+          if (offset % 3 == 2 && !error && rdata !== 32'h6)
+            fail($sformatf("CHUNK read across the reset gave %h", rdata));
+        end
+        begin
+          cycles(offset);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      offer_every_port(offset, offset % 2);
+      read_core_after_reset(REG_CHUNK, 32'h6);
+      reg_expect(REG_SLOT_SELECT, 32'h0);
+      cycles(200);
+      reg_expect(REG_CHUNK, 32'h6);
+      reg_expect(REG_SLOT_SELECT, 32'h0);
+      wait_idle(2000);
+      check_flags();
+      clear_flags();
+    end
+    note($sformatf("reset_core: transfers across the reset ended %0d OKAY, %0d ERROR", okay_count, error_count));
+    if (okay_count == 0 || error_count == 0)
+      fail("reset sweep never reached both outcomes");
+
+    send(OP_START, 5);
+    repeat (3) send(OP_STEP, 5);
+    wait_idle(5000);
+    check_flags();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: fabric reset alone
+  // ==========================================================================
+
+  // A core register write that the master abandons when the fabric reset
+  // arrives. The pin falls `offset` hclk cycles after the address phase,
+  // from before it to well after it.
+  task automatic write_into_fabric_reset(input logic [11:0] addr, input logic [31:0] wdata, input int offset);
+    fork
+      begin
+        @(ahb_edge);
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= addr;
+        ahb_hwrite <= 1'b1;
+        ahb_hsize <= 3'd2;
+        @(ahb_edge);
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= wdata;
+      end
+      begin
+        repeat (offset + 4) @(ahb_edge);
+        @(negedge hclk);
+        hresetn <= 1'b0;
+      end
+    join
+
+    // A transfer offered during the reset must not be taken
+    repeat (3) @(ahb_edge);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= addr;
+    ahb_hwrite <= 1'b1;
+    @(ahb_edge);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h33;
+    repeat (FABRIC_RESET_CYCLES - 4) @(ahb_edge);
+    @(negedge hclk);
+    hresetn <= 1'b1;
+  endtask
+
+  // Reads from the third hclk cycle after the release, all answered
+  task automatic first_reads_after_fabric_reset();
+    @(ahb_edge);
+    ahb_list.delete();
+    for (int i = 0; i < 3; i++)
+      ahb_add(1'b0, REG_ID, '0);
+    ahb_add(1'b0, REG_PARAMS, '0);
+    ahb_add(1'b0, REG_ID, '0);
+    ahb_execute();
+    for (int i = 0; i < 5; i++) begin
+      if (ahb_list[i].error)
+        fail($sformatf("read %0d after the fabric reset answered ERROR", i));
+      else if (i != 3 && ahb_list[i].rdata !== ID_VALUE)
+        fail($sformatf("ID read %0d after the fabric reset gave %h", i, ahb_list[i].rdata));
+    end
+    if (ahb_list[3].rdata[15:0] !== {8'(valid_slots), 3'b000, 5'(valid_slots / 4)})
+      fail($sformatf("PARAMS read after the fabric reset gave %h", ahb_list[3].rdata));
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    bit error;
+    int old_count;
+    int new_count;
+
+    latency_min = 8;
+    latency_max = SCATTER_LATENCY_MAX;
+    traffic_with_north(24, 2000);
+    cycles(300);
+
+    old_count = 0;
+    new_count = 0;
+    previous = 32'h15;
+    reg_write(REG_SLOT_SELECT, previous);
+    for (int offset = -4; offset < 12; offset++) begin
+      logic [31:0] value;
+      value = previous ^ 32'h3F;
+      if (restore_queue.size() < 10)
+        feed_restore();
+      write_into_fabric_reset(REG_SLOT_SELECT, value, offset);
+      first_reads_after_fabric_reset();
+      ahb_read(REG_SLOT_SELECT, rdata, error);
+      if (error)
+        fail("SLOT_SELECT read answered ERROR after the fabric reset");
+      if (rdata === value)
+        new_count++;
+      else if (rdata === previous)
+        old_count++;
+      else
+        fail($sformatf("SLOT_SELECT reads %h after a write of %h cut by the fabric reset (before %h)", rdata, value,
+                       previous));
+      cycles(150);
+      reg_expect(REG_SLOT_SELECT, rdata);
+      previous = rdata;
+    end
+    note($sformatf("reset_fabric: cut writes done %0d times, dropped %0d times", new_count, old_count));
+    if (new_count == 0 || old_count == 0)
+      fail("fabric reset sweep never reached both outcomes");
+
+    stop_requests();
+    quiet_channels();
+    wait_idle(40000);
+    check_counters();
+    check_flags();
+    reg_expect(REG_CHUNK, 32'h2);
+  endtask
+
+  // ==========================================================================
+  // Test: both resets together
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    bit error;
+
+    latency_min = SCATTER_LATENCY_MAX;
+    latency_max = SCATTER_LATENCY_MAX;
+    for (int offset = 0; offset < 14; offset++) begin
+      traffic_with_north(16, 400);
+      cycles(200 + 7 * offset);
+      reg_write(REG_SLOT_SELECT, 32'h15);
+      fork
+        ahb_write(offset % 2 ? REG_CHUNK : REG_SLOT_SELECT, 32'h2A, error);
+        begin
+          cycles(offset);
+          fork
+            core_reset_pulse(CORE_RESET_CYCLES);
+            fabric_reset_pulse(FABRIC_RESET_CYCLES);
+          join
+        end
+      join
+      offer_every_port(offset, offset % 2);
+      read_core_after_reset(REG_SLOT_SELECT, 32'h0);
+      quiet_channels();
+      check_reset_registers();
+      wait_idle(20000);
+      check_flags();
+      clear_flags();
+    end
+    send(OP_START, 5);
+    repeat (3) send(OP_STEP, 5);
+    wait_idle(5000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    for (int s = 0; s < 64; s++) begin
+      request_steps[s] = 0;
+      scatter_expect[s] = -1;
+    end
+    #0.01;
+    seed = mix64({32'h7E57_0000, 32'(test_name.len())} ^ 64'(test_name.getc(0)) ^ (64'(test_name.getc(1)) << 8));
+    void'($urandom(32'(seed)));
+    note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
+
+    reset_both(100);
+    initial_reset_done = 1'b1;
+    cycles(4);
+
+    case (test_name)
+      "workload":     test_workload();
+      "aligned":      test_aligned();
+      "latency":      test_latency();
+      "operations":   test_operations();
+      "errors":       test_errors();
+      "snapshots":    test_snapshots();
+      "ahb":          test_ahb();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both":   test_reset_both();
+      default:        fail($sformatf("no test named %s", test_name));
+    endcase
+
+    wait_idle(20000);
+    if (snap_count != 0 && !snap_partial_stale)
+      fail("partial snapshot record left at the end");
+    note($sformatf("%0d gathers and %0d snapshot records checked, %0d restore words sent", gathers_checked,
+                   records_checked, restore_words_accepted));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
