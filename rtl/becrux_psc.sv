@@ -308,6 +308,7 @@ module becrux_psc
         .restore_beat_data  (restore_beat_data),
         .restore_beat_ready (restore_beat_ready),
         .restore_done       (restore_done),
+        .held_banks         (held_banks),
         .write_banks        (write_banks),
         .write_wrap         (write_wrap),
         .write_lane         (write_lane),
@@ -333,8 +334,6 @@ module becrux_psc
         .bank_row    (bank_write_row),
         .bank_data   (bank_write_data)
     );
-
-    assign held_banks = bank_write;
 
     // ========================================================================
     // State banks

@@ -31,6 +31,12 @@ module gather_scheduler
 );
 
     localparam logic [4:0] BANK_COUNT = 5'(NUM_BANKS);
+    localparam int         PAIRS      = WINDOW_DEPTH * (WINDOW_DEPTH - 1) / 2;
+
+    // Pair of window positions, younger first
+    function automatic int pair_index(input int younger, input int older);
+        return younger * (younger - 1) / 2 + older;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Window, oldest beat at position 0
@@ -40,8 +46,19 @@ module gather_scheduler
     logic [LANES-1:0]     window_unread  [WINDOW_DEPTH];
     logic [ROW_BITS-1:0]  window_row     [WINDOW_DEPTH];
     logic [NUM_BANKS-1:0] window_wrap    [WINDOW_DEPTH];
-    logic [NUM_BANKS-1:0] window_bank    [WINDOW_DEPTH][LANES];
     logic [BANK_BITS-1:0] window_index   [WINDOW_DEPTH][LANES];
+    logic [LANES-1:0]     window_clash   [PAIRS][LANES];
+    logic [NUM_BANKS-1:0] window_bank    [WINDOW_DEPTH][LANES];
+
+    // The bank one-hots are decoded from the indices rather than stored, to
+    // keep the late compaction select off 512 more flops.
+    always_comb begin
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+            for (int l = 0; l < LANES; l++) begin
+                window_bank[i][l] = NUM_BANKS'(bank_one_hot(window_index[i][l]));
+            end
+        end
+    end
 
     // New entries, mapped one cycle ahead of their first read
     logic [2:0]           new_beat  [2];
@@ -65,26 +82,52 @@ module gather_scheduler
         end
     end
 
+    // Bank clashes of the new entries with the window and with each other
+    logic [LANES-1:0] new_clash   [2][WINDOW_DEPTH][LANES];
+    logic [LANES-1:0] entry_clash [LANES];
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            for (int m = 0; m < LANES; m++) begin
+                for (int e = 0; e < 2; e++) begin
+                    for (int j = 0; j < WINDOW_DEPTH; j++) begin
+                        new_clash[e][j][l][m] = new_index[e][l] == window_index[j][m];
+                    end
+                end
+                entry_clash[l][m] = new_index[1][l] == new_index[0][m];
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Oldest-first selection
     // ------------------------------------------------------------------------
     // A word is read when its bank is neither written nor taken by an older
     // beat and its lane is not taken by an older beat. The bank clashes
-    // between every pair of window words are found from the flops in
-    // parallel, so the chain from beat to beat is one AND-OR deep.
+    // between every pair of window words are kept in flops, found when a
+    // beat enters and moved with the window, so the chain from beat to beat
+    // is one AND-OR deep and starts at a lightly loaded flop.
     logic [LANES-1:0]     candidate  [WINDOW_DEPTH];
     logic [LANES-1:0]     clash      [WINDOW_DEPTH][LANES][WINDOW_DEPTH];
     logic [LANES-1:0]     grant      [WINDOW_DEPTH];
     logic [NUM_BANKS-1:0] bank_grant [WINDOW_DEPTH];
     logic [LANES-1:0]     lanes_taken;
+    logic [15:0]          held_any;
+    logic [3:0]           held_quad  [WINDOW_DEPTH][LANES];
+
+    // The held mask is looked up by index in two 4:1 steps, which is
+    // shallower than the decoded one-hot and a 16-input reduction.
+    assign held_any = 16'(held_banks);
 
     always_comb begin
         for (int i = 0; i < WINDOW_DEPTH; i++) begin
             for (int l = 0; l < LANES; l++) begin
-                candidate[i][l] = window_valid[i] & window_unread[i][l] & ~|(window_bank[i][l] & held_banks);
+                held_quad[i][l] = held_any[4 * window_index[i][l][3:2] +: 4];
+                candidate[i][l] = window_valid[i] & window_unread[i][l] & ~held_quad[i][l][window_index[i][l][1:0]];
                 for (int j = 0; j < WINDOW_DEPTH; j++) begin
-                    for (int m = 0; m < LANES; m++) begin
-                        clash[i][l][j][m] = (j < i) && (window_index[j][m] == window_index[i][l]);
+                    clash[i][l][j] = '0;
+                    if (j < i) begin
+                        clash[i][l][j] = window_clash[pair_index(i, j)][l];
                     end
                 end
             end
@@ -92,19 +135,23 @@ module gather_scheduler
     end
 
     for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_grant
+        logic [LANES-1:0] lanes;
+
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             logic [WINDOW_DEPTH-1:0] blocked;
 
             for (genvar j = 0; j < WINDOW_DEPTH; j++) begin : g_older
                 if (j < i) begin : g_check
-                    assign blocked[j] = grant[j][l] | |(grant[j] & clash[i][l][j]);
+                    assign blocked[j] = g_grant[j].lanes[l] | |(g_grant[j].lanes & clash[i][l][j]);
                 end else begin : g_none
                     assign blocked[j] = 1'b0;
                 end
             end
 
-            assign grant[i][l] = candidate[i][l] & ~|blocked;
+            assign lanes[l] = candidate[i][l] & ~|blocked;
         end
+
+        assign grant[i] = lanes;
     end
 
     always_comb begin
@@ -141,22 +188,17 @@ module gather_scheduler
     // ------------------------------------------------------------------------
     // Lane tags
     // ------------------------------------------------------------------------
+    // At most one beat takes a lane, so the tags are OR-ed from the stored
+    // indices without a one-hot round trip.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            logic [NUM_BANKS-1:0] bank_hot;
             lane_valid[l] = lanes_taken[l];
             lane_beat[l] = '0;
-            bank_hot = '0;
+            lane_bank[l] = '0;
             for (int i = 0; i < WINDOW_DEPTH; i++) begin
                 if (grant[i][l]) begin
                     lane_beat[l] = lane_beat[l] | window_beat[i];
-                    bank_hot = bank_hot | window_bank[i][l];
-                end
-            end
-            lane_bank[l] = '0;
-            for (int k = 0; k < NUM_BANKS; k++) begin
-                if (bank_hot[k]) begin
-                    lane_bank[l] = lane_bank[l] | BANK_BITS'(k);
+                    lane_bank[l] = lane_bank[l] | window_index[i][l];
                 end
             end
         end
@@ -185,6 +227,62 @@ module gather_scheduler
     assign entry_taken[0] = entry_offer[0] & (rank[WINDOW_DEPTH] < 3'(WINDOW_DEPTH));
     assign entry_taken[1] = entry_offer[1] & (rank[WINDOW_DEPTH] < 3'(WINDOW_DEPTH - 1));
 
+    // Sources of each position: a surviving beat moves down, or a new one
+    // enters behind the survivors.
+    logic [WINDOW_DEPTH-1:0] move  [WINDOW_DEPTH];
+    logic [WINDOW_DEPTH-1:0] enter [2];
+
+    always_comb begin
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+            for (int p = 0; p < WINDOW_DEPTH; p++) begin
+                move[i][p] = survive[i] & (rank[i] == 3'(p));
+            end
+        end
+        for (int e = 0; e < 2; e++) begin
+            for (int p = 0; p < WINDOW_DEPTH; p++) begin
+                enter[e][p] = entry_offer[e] & (rank[WINDOW_DEPTH] + 3'(e) == 3'(p));
+            end
+        end
+    end
+
+    // Pairwise clashes follow both beats of the pair
+    always_ff @(posedge clk) begin
+        for (int p = 1; p < WINDOW_DEPTH; p++) begin
+            for (int q = 0; q < p; q++) begin
+                logic [LANES-1:0] next_clash [LANES];
+
+                for (int l = 0; l < LANES; l++) begin
+                    next_clash[l] = '0;
+                end
+                for (int i = p; i < WINDOW_DEPTH; i++) begin
+                    for (int j = q; j < i; j++) begin
+                        if (move[i][p] & move[j][q]) begin
+                            for (int l = 0; l < LANES; l++) begin
+                                next_clash[l] = next_clash[l] | window_clash[pair_index(i, j)][l];
+                            end
+                        end
+                    end
+                end
+                for (int e = 0; e < 2; e++) begin
+                    for (int j = q; j < WINDOW_DEPTH; j++) begin
+                        if (enter[e][p] & move[j][q]) begin
+                            for (int l = 0; l < LANES; l++) begin
+                                next_clash[l] = next_clash[l] | new_clash[e][j][l];
+                            end
+                        end
+                    end
+                end
+                if (enter[1][p] & enter[0][q]) begin
+                    for (int l = 0; l < LANES; l++) begin
+                        next_clash[l] = next_clash[l] | entry_clash[l];
+                    end
+                end
+
+                window_clash[pair_index(p, q)] <= next_clash;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int p = 0; p < WINDOW_DEPTH; p++) begin
             logic                 take_new;
@@ -193,7 +291,6 @@ module gather_scheduler
             logic [LANES-1:0]     next_unread;
             logic [ROW_BITS-1:0]  next_row;
             logic [NUM_BANKS-1:0] next_wrap;
-            logic [NUM_BANKS-1:0] next_bank [LANES];
             logic [BANK_BITS-1:0] next_index [LANES];
 
             next_valid = 1'b0;
@@ -202,7 +299,6 @@ module gather_scheduler
             next_row = '0;
             next_wrap = '0;
             for (int l = 0; l < LANES; l++) begin
-                next_bank[l] = '0;
                 next_index[l] = '0;
             end
             for (int e = 0; e < 2; e++) begin
@@ -214,7 +310,6 @@ module gather_scheduler
                     next_row = next_row | new_row[e];
                     next_wrap = next_wrap | new_wrap[e];
                     for (int l = 0; l < LANES; l++) begin
-                        next_bank[l] = next_bank[l] | new_bank[e][l];
                         next_index[l] = next_index[l] | new_index[e][l];
                     end
                 end
@@ -227,7 +322,6 @@ module gather_scheduler
                     next_row = next_row | window_row[i];
                     next_wrap = next_wrap | window_wrap[i];
                     for (int l = 0; l < LANES; l++) begin
-                        next_bank[l] = next_bank[l] | window_bank[i][l];
                         next_index[l] = next_index[l] | window_index[i][l];
                     end
                 end
@@ -244,7 +338,6 @@ module gather_scheduler
             window_row[p] <= next_row;
             window_wrap[p] <= next_wrap;
             for (int l = 0; l < LANES; l++) begin
-                window_bank[p][l] <= next_bank[l];
                 window_index[p][l] <= next_index[l];
             end
         end

@@ -269,7 +269,7 @@ module issue_stage
     assign tap_forward = port_pending & (port_beat == 2'd3);
     assign tap_prime = prime_run;
 
-    prime_port_free: assert property (@(posedge clk) disable iff (reset) !(prime_run && port_pending));
+    prime_port_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(prime_run && port_pending));
 
     // ------------------------------------------------------------------------
     // Restore in progress

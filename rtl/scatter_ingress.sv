@@ -37,6 +37,9 @@ module scatter_ingress
     output logic                 restore_beat_ready,
     output logic                 restore_done,
 
+    // Banks written in this cycle, a copy of the write stage mask
+    output logic [NUM_BANKS-1:0] held_banks,
+
     // Write stage
     output logic [NUM_BANKS-1:0] write_banks,
     output logic [NUM_BANKS-1:0] write_wrap,
@@ -145,13 +148,16 @@ module scatter_ingress
     end
 
     // The bank mask is cleared in idle cycles, so the arbiter takes it as the
-    // held banks straight from the flops.
+    // held banks straight from the flops. The arbiter has its own copy of the
+    // mask, which is placed beside it rather than between the bank ports.
     always_ff @(posedge clk) begin
         if (reset) begin
             write_banks <= '0;
+            held_banks <= '0;
             compress_valid <= 1'b0;
         end else begin
             write_banks <= load ? banks : '0;
+            held_banks <= load ? banks : '0;
             compress_valid <= accept & lookup_snapshot_due;
         end
     end

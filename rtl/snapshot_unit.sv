@@ -148,9 +148,9 @@ module snapshot_unit #(
     // Interface assertions
     // ------------------------------------------------------------------------
 
-    credit_taken_when_free: assert property (@(posedge clk) disable iff (reset) !credit_take || credit_ok);
-    restore_started_when_ready: assert property (@(posedge clk) disable iff (reset) !restore_start || record_ok);
-    record_discarded_when_ready: assert property (@(posedge clk) disable iff (reset) !restore_discard || (record_ok && !restore_start));
-    compress_slot_in_range: assert property (@(posedge clk) disable iff (reset) !compress_valid || {1'b0, compress_slot} < 7'(4 * NUM_BANKS));
+    credit_taken_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !credit_take || credit_ok);
+    restore_started_when_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) !restore_start || record_ok);
+    record_discarded_when_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) !restore_discard || (record_ok && !restore_start));
+    compress_slot_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0) !compress_valid || {1'b0, compress_slot} < 7'(4 * NUM_BANKS));
 
 endmodule
