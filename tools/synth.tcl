@@ -81,7 +81,9 @@ set_clock_uncertainty -setup 177 [get_clocks clk]
 
 # ---------------------------------------------------------------- synthesis
 
-synthesize -stages $out/stages
+# High effort meets the clock by the layout estimate where medium missed it by
+# about 1%, for some 45 s of run time.
+synthesize -effort high -stages $out/stages
 
 # ---------------------------------------------------------------- results
 
