@@ -15,8 +15,9 @@ SETTINGS   := flow/settings.tcl
 PYTHON     ?= python3
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir place check-floorplan picture model bench FORCE
+.PHONY: all synth floorplan ir place place-checks check-floorplan picture model bench ci FORCE
 .DELETE_ON_ERROR:
+.PRECIOUS: $(HASH_DIR)/%.inputs
 
 all: place check-floorplan
 
@@ -92,6 +93,18 @@ place: $(LAYOUT_DIR)/place_detail.odb $(TIMING_REPORTS)
 	    awk '/^(stage|mode|utilization_pct|worst_slack_ps|tns_ps) / { printf "%s %s  ", $$1, $$2 } END { print "" }' $$report; \
 	done
 
+# ---------------------------------------------------------------- placement checks
+# Unconstrained endpoints, illegal macros and unconnected supplies, one
+# session a mode, and any constraint that matches nothing.
+$(HASH_DIR)/place_checks_%.inputs: flow/place_checks.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
+
+$(LAYOUT_DIR)/place_detail_%_checks.rpt: $(HASH_DIR)/place_checks_%.inputs
+	@STAGE=place_detail MODE=$* $(PNR_RUN) flow/place_checks.tcl > $(LAYOUT_DIR)/place_checks_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_checks_$*.log; exit 1; }
+	@if $(PNR_UNMATCHED) $(LAYOUT_DIR)/place_checks_$*.log; then echo "place_checks: constraints that match nothing in $*"; exit 1; fi
+
+place-checks: $(LAYOUT_DIR)/place_detail_func_checks.rpt $(LAYOUT_DIR)/place_detail_shift_checks.rpt
+	@tail -n 1 -q $^
+
 # ---------------------------------------------------------------- checks
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place_detail.def --settings $(SETTINGS)
@@ -102,6 +115,13 @@ doc/layout.png: $(LAYOUT_DIR)/place_detail.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/place_detail.def PICTURE=$@ \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
+# ---------------------------------------------------------------- equivalence
+include tools/equiv.mk
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV_RUN)
+
 # ---------------------------------------------------------------- model and bench
 model:
 	$(PYTHON) -m pytest -q model/tests
@@ -109,3 +129,7 @@ model:
 
 bench:
 	$(BENCH_RUN)
+
+# ---------------------------------------------------------------- continuous integration
+ci:
+	bash scripts/ci.sh

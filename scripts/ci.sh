@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run on every change
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "==== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "==== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# A sign-off run passes here only with its own verdict line, never by exit
+# code alone.
+signoff_step() {
+    local out=$1
+    shift
+    mkdir -p "$(dirname "$out")"
+    signoff run signoff/becrux_psc.toml "$@" --out "$out" > "$out.log" 2>&1
+    local status=$?
+    tail -n 25 "$out.log"
+    [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+# ---------------------------------------------------------------- model
+step "reference model tests" python3 -m pytest -q model/tests
+
+# ---------------------------------------------------------------- function
+step "sign-off lock, design, bench and mutants" \
+    signoff_step build/ci/signoff_function --only lock,design,bench,mutants
+step "slot range at 12 banks" make --no-print-directory -f tools/bench.mk bench-range12
+
+# ---------------------------------------------------------------- flow
+step "synthesis to detailed placement" make --no-print-directory place
+step "placement checks" make --no-print-directory place-checks
+step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "equivalence of the placed netlist" make --no-print-directory equiv
+step "early sign-off on the placed design" \
+    signoff_step build/ci/signoff_early --early build/layout/place_detail.def
+
+# ---------------------------------------------------------------- verdict
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
