@@ -11,6 +11,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_CORES ?= 0-7
 PNR_RUN    = taskset -c $(PNR_CORES) laypnr -threads 8 -exit
 
+# Timer warnings for a constraint whose object list matched nothing
+PNR_UNMATCHED = grep -E 'WARNING STA-[0-9]+\].*(not found|names nothing)'
+
 # Placement density overflow, as the placer prints it at the end
 PNR_OVERFLOW = sed -n 's/.*GPL-1019\] Final overflow: *//p'
 
