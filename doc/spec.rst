@@ -57,9 +57,14 @@ sustained target at that value (section 10).
 2.2 Cell count and area
 -----------------------
 
-The planned size is about 50,000 cells. The figure measured at the first
-synthesis is recorded in ``runs/`` and in the README. The design is neither
-padded nor cut to reach the planned figure.
+The plan estimated about 50,000 cells. The first full synthesis counted
+69,922 cells with 21,256 flip-flops, and the current one 70,102 (run 03 in
+``runs/``), about 40% above the estimate. The planned size is therefore
+corrected to about 70,000 cells. Flip-flops explain most of the
+difference. They make up 21,256 of the cells, in the eight 512-bit assembly
+slots, the tap pipeline, the slot table, the bank port registers and the
+compressor's four stages. The design is neither padded nor cut to reach
+either figure.
 
 3 Page layout
 =============
@@ -440,14 +445,21 @@ length. The block reaches the same state from any start state.
 8.1 Outline
 -----------
 
-The outline is a rectangle about twice as tall as wide. The first core is
-170 x 345 um (58,650 um2). The macros take 17,157 um2: twenty 256 x 64 banks of
-16.72 x 42.0 um (702 um2 each) and two 64 x 256 staging SRAMs of 33.25 x 46.8 um
-(1,556 um2 each). At the starting utilization of 46% (cells, taps and macros
-over the core) about 9,800 um2 remain for standard cells, which fits about
-50,000 cells at the average ASAP7 cell area of about 0.2 um2. The utilization
-is low because the crossbars are bound by wiring rather than by cells. The
-outline is fixed at RTL freeze from the placed cell area.
+The outline is a rectangle about twice as tall as wide. The plan's first core
+was 170 x 345 um (58,650 um2). The macros take 17,157 um2: twenty 256 x 64
+banks of 16.72 x 42.0 um (702 um2 each) and two 64 x 256 staging SRAMs of
+33.25 x 46.8 um (1,556 um2 each). At the starting utilization of 46% (cells,
+taps and macros over the core) that core leaves about 9,800 um2 for standard
+cells, which fits about 50,000 cells at the average ASAP7 cell area of about
+0.2 um2. The utilization is low because the crossbars are bound by wiring
+rather than by cells.
+
+The synthesized cells take 11,427 um2, and the scan swap adds about 1,550 um2.
+The floorplan script sizes the core from these figures at 46%, keeping the
+height of 345.06 um that the bank columns need, which gives a core of
+190.78 x 345.06 um (65,831 um2) and a die of 198.34 x 349.38 um. The placed
+design then reads 47.2% (run 03). The outline is fixed at RTL freeze from the
+placed cell area.
 
 8.2 Macro placement
 -------------------

@@ -1,0 +1,21 @@
+.. ============================================================================
+.. runs.rst
+.. Table of layout runs
+.. ============================================================================
+
+Runs
+====
+
+Each run that decided something is listed below, with a record of its own in
+this folder. Slacks are in ps at the SS corner. DRC is the router's count and
+is empty until the design is routed.
+
+=== ========= ============= ======== ========= ====== ======== ==== ============= ===================
+Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area          Record
+=== ========= ============= ======== ========= ====== ======== ==== ============= ===================
+01  df50ad1   cycle model   n/a      n/a       n/a    n/a      n/a  n/a           01_cycle_model.rst
+02  de94d87   detailed pl.  -253.6   -138,042  -6.2   0.095         10,830 um2    02_first_placement.rst
+03  10c2d96   detailed pl.  +4.0     0         -7.3   0.095         11,427 um2    03_vt_and_margin.rst
+=== ========= ============= ======== ========= ====== ======== ==== ============= ===================
+
+Area is the synthesized standard-cell area; the macros add 17,157 um2.
