@@ -217,11 +217,17 @@ module assembly_buffer
         end
     end
 
+    // The beat index is reset with the valid so that no control output of
+    // the block is unknown after reset.
     always_ff @(posedge clk) begin
         if (reset) begin
             gather_valid <= 1'b0;
+            gather_beat <= 3'd0;
         end else begin
             gather_valid <= send;
+            if (send) begin
+                gather_beat <= send_beat;
+            end
         end
     end
 
@@ -233,7 +239,6 @@ module assembly_buffer
     );
 
     always_ff @(posedge output_clk) begin
-        gather_beat <= send_beat;
         gather_desc <= info_desc[send_parity];
         gather_step <= info_step[send_parity];
         gather_data <= {send_conv, send_state};
