@@ -133,3 +133,9 @@ bench:
 # ---------------------------------------------------------------- continuous integration
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- own sign-off scripts
+# Vt mix, utilization, scan shift through every chain, four-state reset and
+# the per-bank latency and slack note
+include scripts/checks.mk
+include tools/checks.mk
