@@ -1,0 +1,81 @@
+# ============================================================================
+# checks.mk
+# Scan shift, reset and bank slack checks
+# ============================================================================
+
+LAYOUT_DIR  ?= build/layout
+PYTHON      ?= python3
+CHECK_DIR   ?= build/own
+CHECK_CORES ?= 8-11
+CHECK_SIM    = taskset -c $(CHECK_CORES) poppy sim --seed 1 --threads 1 --build-threads 4
+
+.PHONY: scan-shift reset-x bank-slack bank-note
+
+# ---------------------------------------------------------------- cell models
+# The kit models RVT cells only. The LVT and SLVT cells have the same
+# function, so renamed copies of the RVT modules stand in for them. The
+# copies leave out the primitives, which the RVT files already define.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+SCAN_DIR       := $(CHECK_DIR)/scan
+
+$(SCAN_DIR)/cells.f: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)/cells
+	@for model in $^; do \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(SCAN_DIR)/cells/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+	@printf -- '-v %s\n' $^ $(SCAN_DIR)/cells/*.v > $@
+
+# ---------------------------------------------------------------- scan shift
+# The chains are read from the stitching report and shifted through the
+# placed netlist, with the path delays and timing checks off.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place_detail.v
+SCAN_REPORT  ?= $(LAYOUT_DIR)/scan_chains.rpt
+SRAM_MODELS  := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_REPORT) scripts/scan_chains.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py $< --settings flow/settings.tcl -o $@
+
+scan-shift: $(SCAN_DIR)/cells.f $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
+	@$(CHECK_SIM) -f $(SCAN_DIR)/cells.f $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv \
+	    +incdir+$(SCAN_DIR) -nospecify --top scan_shift_tb --cache $(SCAN_DIR)/cache \
+	    > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	grep -E '^chain|SCAN' $(SCAN_DIR)/scan_shift.log | grep -v ' pass$$'; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
+
+# ---------------------------------------------------------------- reset
+# RESET_RTL_DIR can point at a copy of the RTL.
+RESET_DIR     := $(CHECK_DIR)/reset
+RESET_RTL_DIR ?= rtl
+RESET_RTL      = $(RESET_RTL_DIR)/psc_pkg.sv $(filter-out %/psc_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
+
+reset-x:
+	@mkdir -p $(RESET_DIR)
+	@$(CHECK_SIM) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_RTL) $(SRAM_MODELS) \
+	    tests/reset_x_tb.sv --top reset_x_tb --cache $(RESET_DIR)/cache > $(RESET_DIR)/reset_x.log 2>&1; status=$$?; \
+	grep -E 'after reset|unknown in|RESET' $(RESET_DIR)/reset_x.log; \
+	[ $$status -eq 0 ] && grep -q '^RESET PASS' $(RESET_DIR)/reset_x.log
+
+# ---------------------------------------------------------------- bank note
+# The bench logs come from the bench make file (build/bench) or from a
+# sign-off bench run given as BANK_BENCH.
+BANK_DIR    := $(CHECK_DIR)/bank
+BANK_STAGE  ?= place_detail
+BANK_BENCH  ?= build/bench
+BANK_SLACK  := $(BANK_DIR)/$(BANK_STAGE)_bank_slack.rpt
+
+$(BANK_SLACK): $(LAYOUT_DIR)/$(BANK_STAGE).odb flow/bank_slack.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@STAGE=$(BANK_STAGE) REPORT=$@ taskset -c $(CHECK_CORES) laypnr -threads 4 -exit flow/bank_slack.tcl \
+	    > $(BANK_DIR)/bank_slack.log 2>&1 || { tail -20 $(BANK_DIR)/bank_slack.log; rm -f $@; exit 1; }
+
+bank-slack: $(BANK_SLACK)
+	@cat $<
+
+bank-note: $(BANK_SLACK)
+	$(PYTHON) scripts/bank_note.py --bench $(BANK_BENCH) --slack $(BANK_SLACK) \
+	    --layout $(LAYOUT_DIR)/$(BANK_STAGE).odb -o doc/bank_note.rst
