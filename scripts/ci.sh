@@ -50,6 +50,9 @@ step "synthesis to detailed placement" make --no-print-directory place
 step "placement checks" make --no-print-directory place-checks
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "equivalence of the placed netlist" make --no-print-directory equiv
+step "Vt mix of the placed design" make --no-print-directory vt-mix
+step "scan shift through every chain" make --no-print-directory scan-shift
+step "four-state reset" make --no-print-directory reset-x
 step "early sign-off on the placed design" \
     signoff_step build/ci/signoff_early --early build/layout/place_detail.def
 

@@ -37,7 +37,7 @@ are estimates.
 | Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst); sign-off goal passes | bench run `workload` |
 | Aligned chunk boundaries | reported | 8.610 cycles a gather | bench run `aligned` |
 | Snapshot error | <= half an LSB of the block scale | half an LSB at worst, 338 blocks and 32 records | bench run `snapshots`, model tests |
-| SLVT share | <= 35% of cells | 12.9% (synthesis) | `build/synth/vt_mix.txt`, run 03 |
+| SLVT share | <= 35% of cells | 8.3% of 81,064 placed cells (LVT 35.9%, RVT 55.9%) | `make vt-mix`, run 03 |
 | Static IR drop per rail | <= 3% | VDD 1.00%, VSS 1.66% on the floorplan grid, SRAMs only (estimate) | `make ir`, run 03 |
 | Cell count | planned about 50,000, limit 100,000 | 70,102 | synthesis, run 03 |
 | Starting utilization | 46% | 47.2% (core 190.78 x 345.06 um) | run 03 |
@@ -55,8 +55,11 @@ power grid with a static IR check, scan swap and stitching of 32 chains,
 placement, equivalence of the placed netlist with the RTL, and sign-off's
 early check on the placed design.
 
+Also closed: the project's own Vt-mix, utilization, scan-shift (all 32
+chains) and four-state reset checks, each seen to fail on a bad input.
+
 Open: clock trees, hold repair, routing, GDS, extraction and the full sign-off
-run; coverage; the Vt-mix, scan-shift and four-state reset scripts; four
+run; coverage; four
 mutants that survive within the bars (`build/ci/signoff_function`), which
 still need better tests. The design is flat, so there is no separate
 flat-timing run across levels.
@@ -71,7 +74,8 @@ It runs the reference model's tests, sign-off's lock, design, bench, mutant
 and goal checks (the sustained interval and latency goals of the limits), a slot-range test at 12 banks, the flow from synthesis to
 detailed placement with its constraint, macro and supply checks, the
 floorplan and scan target check, equivalence of the placed netlist with the
-RTL, and sign-off's early run on the placed DEF. It ends with a line
+RTL, the Vt mix, a scan shift through every chain, a four-state reset
+simulation, and sign-off's early run on the placed DEF. It ends with a line
 `N passed, N failed`. `.ci/run` installs pytest and calls it.
 
 Other targets: `make place` (synthesis to detailed placement, redone by
