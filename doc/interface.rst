@@ -235,8 +235,9 @@ A snapshot-due STEP issues only when the snapshot side has a free credit
 records waiting for the DMA, a snapshot-due STEP waits at the head of the west
 interface, and every descriptor behind it waits too, because the west
 interface is served in order. ``snap_valid`` is low while no record has its header ready. A
-record's data words follow its header in order, with ``snap_valid`` possibly
-low between words while the SRAM port is busy with a write. Records leave in
+record's data words follow its header in order, and ``snap_valid`` may be low
+between words, while the SRAM port is busy with a write or the drain's output
+registers refill. Records leave in
 the order their steps issued.
 
 3.4 Restore staging

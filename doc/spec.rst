@@ -240,8 +240,10 @@ that no write uses.
 
 A snapshot costs 16 cycles of its staging SRAM's single port, eight writes and
 eight reads. At one snapshot per 64 gathers this is under 4% of the port. When
-every request reaches its boundary in the same round, the credit rule paces
-that round at one snapshot per 16 cycles. Continuous batching starts requests
+every request reaches its boundary in the same round, the credit rule and the
+drain pace that round. The port alone would allow one snapshot per 16 cycles,
+and the testbench's aligned run measured 18.0 cycles a snapshot, because the
+drain's output registers pass at most three words in four cycles. Continuous batching starts requests
 at different steps, so the workload of section 10 uses random chunk phases, and
 a second run with aligned boundaries reports its own interval.
 

@@ -958,7 +958,7 @@ module becrux_psc_tb;
   endtask
 
   // ==========================================================================
-  // Test helpers
+  // Test tasks
   // ==========================================================================
 
   task automatic cycles(input int count);
@@ -1528,13 +1528,50 @@ module becrux_psc_tb;
     end
     scatter_override.delete();
 
-    // The records come back through the restore side
+    // The records come back through the restore side, each header renamed
+    // to the slot that takes it
     for (int p = 0; p < received.size(); p++) begin
-      send_record(received[p]);
+      record_t record;
+      record = received[p];
+      record[135:128] = 8'(32 + p % 32);
+      send_record(record);
       send(OP_RESTORE, 32 + p % 32);
       send(OP_STEP, 32 + p % 32);
       if (p % 8 == 7)
         wait_idle(5000);
+    end
+    wait_idle(5000);
+
+    // Records from elsewhere with exponents of 255 and 0, whose magnitudes
+    // clamp or restore as the one subnormal
+    for (int r = 0; r < 2; r++) begin
+      record_t record;
+      record = '0;
+      for (int k = 0; k < 16; k++) begin
+        logic [63:0] hash;
+        hash = mix64(seed ^ 64'(16 * r + k) ^ 64'h0E57_0000);
+        case (k % 4)
+          0: record[8*k +: 8] = 8'd255;
+          1: record[8*k +: 8] = 8'd0;
+          2: record[8*k +: 8] = 8'd249 + 8'(hash[2:0]);
+          default: record[8*k +: 8] = hash[15:8];
+        endcase
+        for (int j = 0; j < 16; j++) begin
+          logic [7:0] code;
+          hash = mix64(hash);
+          case (j % 4)
+            0: code = hash[0] ? 8'd1 : 8'hFF;
+            1: code = hash[0] ? 8'd127 : 8'h81;
+            default: code = hash[7:0] == 8'h80 ? 8'h00 : hash[7:0];
+          endcase
+          record[256*(1 + k/2) + 128*(k%2) + 8*j +: 8] = code;
+        end
+      end
+      record[135:128] = 8'(30 + r);
+      record[159:144] = 16'(1000 * r + 17);
+      send_record(record);
+      send(OP_RESTORE, 30 + r);
+      send(OP_STEP, 30 + r);
     end
     wait_idle(5000);
 
@@ -1740,7 +1777,7 @@ module becrux_psc_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset tasks
   // ==========================================================================
 
   // The west source withdraws its descriptor during the reset and the DMA

@@ -1,6 +1,6 @@
 // ============================================================================
 // becrux_psc_tb_pkg.sv
-// Testbench page, record and BF16 helpers
+// Testbench page, record and BF16 functions
 // ============================================================================
 
 package becrux_psc_tb_pkg;
