@@ -242,8 +242,9 @@ A snapshot costs 16 cycles of its staging SRAM's single port, eight writes and
 eight reads. At one snapshot per 64 gathers this is under 4% of the port. When
 every request reaches its boundary in the same round, the credit rule and the
 drain pace that round. The port alone would allow one snapshot per 16 cycles,
-and the testbench's aligned run measured 18.0 cycles a snapshot, because the
-drain's output registers pass at most three words in four cycles. Continuous batching starts requests
+and the testbench's aligned run measured 18.0 cycles a snapshot. The extra
+cycles are taken to come from the drain's output registers, which by a reading
+of the RTL pass at most three words in four cycles. This was not measured. Continuous batching starts requests
 at different steps, so the workload of section 10 uses random chunk phases, and
 a second run with aligned boundaries reports its own interval.
 
