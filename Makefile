@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, floorplan, placement and checks of Becrux-PSC
+# Synthesis, layout, checks and sign-off of Becrux-PSC
 # ============================================================================
 
 include tools/flow.mk
@@ -15,7 +15,7 @@ SETTINGS   := flow/settings.tcl
 PYTHON     ?= python3
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir place place-checks check-floorplan picture model bench ci FORCE
+.PHONY: all synth floorplan ir place place-checks check-floorplan cts route final gds layout signoff picture model bench ci FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(HASH_DIR)/%.inputs
 
@@ -105,14 +105,71 @@ $(LAYOUT_DIR)/place_detail_%_checks.rpt: $(HASH_DIR)/place_checks_%.inputs
 place-checks: $(LAYOUT_DIR)/place_detail_func_checks.rpt $(LAYOUT_DIR)/place_detail_shift_checks.rpt
 	@tail -n 1 -q $^
 
+# ---------------------------------------------------------------- clock trees and routing
+# Each stage reads the checkpoint before it, and all three time both modes
+# at the slow and fast corners through flow/scenes.tcl.
+SCENES := flow/scenes.tcl
+
+$(HASH_DIR)/cts.inputs:    flow/cts.tcl    $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
+$(HASH_DIR)/route.inputs:  flow/route.tcl  $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/cts.odb
+$(HASH_DIR)/finish.inputs: flow/finish.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/final.odb: $(HASH_DIR)/finish.inputs
+	$(call layout_stage,finish)
+
+cts: $(LAYOUT_DIR)/cts.odb
+	@cat $(LAYOUT_DIR)/cts_timing.rpt
+
+route: $(LAYOUT_DIR)/route.odb
+	@echo "overflow at global route: $$($(PNR_ROUTE_OVERFLOW) $(LAYOUT_DIR)/route.log)"
+	@echo "violations after detailed route: $$($(PNR_ROUTE_VIOLATIONS) $(LAYOUT_DIR)/route.log)"
+	@cat $(LAYOUT_DIR)/route_global_timing.rpt
+
+final: $(LAYOUT_DIR)/final.odb
+	@cat $(LAYOUT_DIR)/final_checks.rpt $(LAYOUT_DIR)/final_timing.rpt
+
+# ---------------------------------------------------------------- GDS
+# KLayout merges the cell GDS into the final DEF. The SRAMs have no layout in
+# the kit, so their cells stay empty.
+GDS_DIR   := $(FLOW_HOME)/platforms/asap7
+GDS_FILES := $(wildcard $(GDS_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py \
+	    --def $(LAYOUT_DIR)/final.def --out $@ \
+	    --tech-lef $(GDS_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --lef $(GDS_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(GDS_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(GDS_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(GDS_DIR)/lef/fakeram_256x64.lef \
+	    --lef $(GDS_DIR)/lef/fakeram7_64x256.lef \
+	    --layer-map $(GDS_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --gds ,$(GDS_FILES)) \
+	    > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_DIR)/gds.log
+
+gds: $(LAYOUT_DIR)/final.gds
+
+layout: gds picture
+
+# ---------------------------------------------------------------- sign-off
+# From a clean tree: every stage from synthesis to GDS, the sign-off command
+# and then the project's own checks, which OWN_CHECKS names as make targets.
+OWN_CHECKS ?= vt-mix utilization scan-shift reset-x bank-note
+SIGNOFF_OUT := build/signoff/becrux_psc
+
+signoff: gds
+	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def $(OWN_CHECKS)
+
 # ---------------------------------------------------------------- checks
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place_detail.def --settings $(SETTINGS)
 
 picture: doc/layout.png
 
-doc/layout.png: $(LAYOUT_DIR)/place_detail.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/place_detail.def PICTURE=$@ \
+doc/layout.png: $(LAYOUT_DIR)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 # ---------------------------------------------------------------- equivalence

@@ -16,10 +16,19 @@ set cell_lefs     [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef
 set macro_lefs    [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_64x256.lef]
 
 set lib_dir       $platform_dir/lib/NLDM
+set macro_libs    [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
 set slow_libs     [concat \
     [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz] \
     [glob $lib_dir/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib] \
-    $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
+    $macro_libs]
+
+# The SRAMs have a typical view only, which both corners share. The kit
+# also ships a later FF issue of the RVT simple cells, left out here.
+set fast_libs     [concat \
+    [glob $lib_dir/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_FF_nldm_211120.lib.gz] \
+    [glob $lib_dir/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_FF_nldm_220122.lib.gz] \
+    [glob $lib_dir/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_FF_nldm_220123.lib] \
+    $macro_libs]
 
 # ---------------------------------------------------------------- floorplan
 set site              asap7sc7p5t
@@ -39,7 +48,11 @@ set bank_master       fakeram_256x64
 set staging_master    fakeram7_64x256
 set window_pattern    window
 set restore_pattern   restore
-set bank_pitch        42.0
+# Stacked banks stand two grid steps (96 nm) apart. Abutted, the M4 pin
+# nearest each bank's lower edge lay 48 nm from the OBS of the bank below,
+# inside the 72 nm that wide metal asks, and 17 spacing faults stayed after
+# routing. One step apart, the two OBS broke the same rule.
+set bank_pitch        42.096
 set window_channel    20.52
 set staging_channel   20.0
 set macro_halo        2.16

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_picture.tcl
-# Small picture of the placed block
+# Small picture of the finished block
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
