@@ -17,5 +17,9 @@ PNR_UNMATCHED = grep -E 'WARNING STA-[0-9]+\].*(not found|names nothing)'
 # Placement density overflow, as the placer prints it at the end
 PNR_OVERFLOW = sed -n 's/.*GPL-1019\] Final overflow: *//p'
 
+# Global-route overflow and detailed-route violations, as the router prints them
+PNR_ROUTE_OVERFLOW   = awk '/GRT-9010\]/ { edges = $$3 } END { print edges + 0 }'
+PNR_ROUTE_VIOLATIONS = awk '/DRT-0199\]/ { count = $$NF } END { print count + 0 }'
+
 # ---------------------------------------------------------------- testbench
 BENCH_RUN = $(MAKE) --no-print-directory -f tools/bench.mk
