@@ -473,7 +473,7 @@ Macros are placed by script from these rules.
 Group            Count Place                                           Orientation
 ================ ===== =============================================== ============
 State banks 0-7  8     West column, stacked over the full height at    MY, pins face
-                       42 um pitch                                     the centre
+                       42.096 um pitch                                 the centre
 State banks 8-15 8     East column, stacked, with a pin-access strip   R0, pins face
                        between it and the east edge                    the centre
 Window banks     4     Inner column beside the west banks, mid-height  MY
@@ -482,7 +482,10 @@ Staging SRAMs    2     North end of the centre, facing each other      MY and R0
                        decompressor
 ================ ===== =============================================== ============
 
-The bank columns are 8 x 42 = 336 um tall in the 345 um core. The crossbars,
+The bank columns are 8 x 42.096 = 336.8 um tall in the 345 um core. Stacked
+banks stand 96 nm apart, because abutted banks left an M4 pin 48 nm from the
+obstruction of the bank below, inside the 72 nm spacing that wide metal needs,
+and the router could not clear those 17 faults. The crossbars,
 arbiter and assembly slots sit in the centre between the bank columns, with the
 slot table and ingress toward the west and the east port registers just inside
 the east column. The AHB slave, the reset synchronizers and the clock entry sit

@@ -46,10 +46,19 @@ set scan_growth  [expr {$flop_count * 0.27 * $row_height}]
 set core_height  [expr {$core_rows * $row_height}]
 set tap_area     [expr {$core_rows * 0.108 * $row_height * 4}]
 set needed       [expr {($cell_area + $scan_growth + $tap_area + $macro_area) / $utilization}]
-set core_sites   [expr {int(ceil($needed / $core_height / $site_width))}]
+set derived_sites [expr {int(ceil($needed / $core_height / $site_width))}]
+puts [format "floorplan: cells %.0f um2 (%d flops, scan +%.0f), macros %.0f um2, 46%% gives %.2f um" \
+    $cell_area $flop_count $scan_growth $macro_area [expr {$derived_sites * $site_width}]]
+
+# The outline is frozen with the RTL. Its width comes from the cell area
+# after detailed placement at freeze, which the scan swap and repair had
+# grown past the synthesized sum above:
+#
+#   cells 13,681 + taps 216 + macros 17,157 = 31,054 um2
+#   31,054 / 0.46 = 67,509 um2, / 345.06 = 195.65 um, 3,624 sites
+set core_sites   $frozen_core_sites
 set core_width   [expr {$core_sites * $site_width}]
-puts [format "floorplan: cells %.0f um2 (%d flops, scan +%.0f), macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $flop_count $scan_growth $macro_area $core_width $core_height]
+puts [format "floorplan: frozen core %.3f x %.2f um" $core_width $core_height]
 
 set core_x0  $core_margin
 set core_y0  $core_margin

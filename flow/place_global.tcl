@@ -73,6 +73,11 @@ puts "place_global: $grouped cells held beside [llength $banks] banks"
 # keeps the crossbar logic from packing into the centre.
 global_placement -timing_driven -routability_driven -density $place_density
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own, so that the outside driver
+# and load meet one cell and the logic behind the port sees the buffer.
+buffer_ports -inputs -outputs
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
