@@ -457,12 +457,22 @@ cells, which fits about 50,000 cells at the average ASAP7 cell area of about
 0.2 um2. The utilization is low because the crossbars are bound by wiring
 rather than by cells.
 
-The synthesized cells take 11,427 um2, and the scan swap adds about 1,550 um2.
-The floorplan script sizes the core from these figures at 46%, keeping the
-height of 345.06 um that the bank columns need, which gives a core of
-190.78 x 345.06 um (65,831 um2) and a die of 198.34 x 349.38 um. The placed
-design then reads 47.2% (run 03). The outline is fixed at RTL freeze from the
-placed cell area.
+The synthesized cells take about 11,400 um2, and the scan swap adds about
+1,550 um2. At RTL freeze the outline was fixed from the area after detailed
+placement, which port buffers and repair had grown further: cells 13,681 um2,
+taps 216 um2 and macros 17,157 um2 make 31,054 um2, and at 46% that needs
+67,509 um2. The core keeps the height of 345.06 um (1,278 rows) that the bank
+columns need, so it is 3,624 sites wide.
+
+========== ====================== =============
+Outline    Size (um)              Area (um2)
+========== ====================== =============
+Core       195.696 x 345.06       67,528
+Die        203.256 x 349.38       71,014
+========== ====================== =============
+
+The die adds 2.16 um on the west, south and north sides and the 5.4 um pin
+strip on the east side. It is 1.7 times as tall as it is wide.
 
 8.2 Macro placement
 -------------------

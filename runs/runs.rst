@@ -16,6 +16,10 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 01  df50ad1   cycle model   n/a      n/a       n/a    n/a      n/a  n/a           01_cycle_model.rst
 02  de94d87   detailed pl.  -253.6   -138,042  -6.2   0.095         10,830 um2    02_first_placement.rst
 03  10c2d96   detailed pl.  +4.0     0         -7.3   0.095         11,427 um2    03_vt_and_margin.rst
+04  c1035d8   full sign-off +46.2    0         +2.4   6 edges  0    14,971 um2    04_first_signoff.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
-Area is the synthesized standard-cell area; the macros add 17,157 um2.
+Area is the synthesized standard-cell area in runs 02 and 03 and the placed
+cell area in run 04; the macros add 17,157 um2. From run 04 on, WNS and hold
+are the worst over both modes at SS and FF, extracted, and overflow is at
+global route.

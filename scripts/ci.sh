@@ -41,8 +41,8 @@ signoff_step() {
 step "reference model tests" python3 -m pytest -q model/tests
 
 # ---------------------------------------------------------------- function
-step "sign-off lock, design, bench, mutants and goals" \
-    signoff_step build/ci/signoff_function --only lock,design,bench,mutants,goals
+step "sign-off lock, design, bench, coverage, mutants and goals" \
+    signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants,goals
 step "slot range at 12 banks" make --no-print-directory -f tools/bench.mk bench-range12
 
 # ---------------------------------------------------------------- flow

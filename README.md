@@ -17,52 +17,62 @@ ASAP7 block at 1.1 GHz with 22 SRAM macros. The specification is
 
 <img src="doc/layout.png" alt="Placed block" width="200">
 
-The picture shows the placed design of run 03: the two bank columns at the
+The picture shows the routed design: the two bank columns at the
 west and east edges, the window banks in the inner west column, the staging
 SRAMs at the north end, and the cell density between them.
 
 ## Status
 
-The design is placed, not routed, and it is **not signed off**. The table
-gives each target against the latest measured figure. Timing and IR figures
-rest on the abstract SRAM models (typical-only Liberty, 5 mW per macro) and
-are estimates.
+The block is routed and streamed to GDS, and it is **not signed off**. The
+last full sign-off (run 04, commit c1035d8) passed 27 checks and failed two:
+`electrical` (30 ports with no buffer, since fixed in the flow) and `record`
+(no `runs/signoff.csv` yet). The table gives each target against the latest
+measured figure. Timing, power and IR figures rest on the abstract SRAM
+models (typical-only Liberty, 5 mW per macro) and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, func setup (SS, ideal clocks, placed) | 909 ps, WNS >= 0 at sign-off | WNS +4.0 ps, TNS 0 (estimate) | run 03, commit 10c2d96 |
-| Scan shift, 200 MHz (placed) | WNS >= 0 | WNS +184.0 ps (estimate) | run 03 |
-| Hold at SS and FF | >= 0 | -7.3 ps at SS before any hold repair; FF not run | run 03 |
-| Gather latency, every bank | <= 8 cycles | 7 cycles | bench run `latency`, commit 10c2d96 |
-| Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst); sign-off goal passes | bench run `workload` |
+| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +46.2 ps worst (estimate) | sign-off `slack`, run 04 |
+| Hold at SS and FF, extracted | slack >= 0 | +2.4 ps worst (estimate) | sign-off `slack`, run 04 |
+| Scan shift at 200 MHz | slack >= 0 | met (part of the 36 slack items) | sign-off `slack`, run 04 |
+| Gather latency, every bank | <= 8 cycles | 7 cycles | bench run `latency`, sign-off goal |
+| Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst) | bench run `workload`, sign-off goal |
 | Aligned chunk boundaries | reported | 8.610 cycles a gather | bench run `aligned` |
-| Snapshot error | <= half an LSB of the block scale | half an LSB at worst, 338 blocks and 32 records | bench run `snapshots`, model tests |
-| SLVT share | <= 35% of cells | 8.3% of 81,064 placed cells (LVT 35.9%, RVT 55.9%) | `make vt-mix`, run 03 |
-| Static IR drop per rail | <= 3% | VDD 1.00%, VSS 1.66% on the floorplan grid, SRAMs only (estimate) | `make ir`, run 03 |
-| Cell count | planned about 50,000, limit 100,000 | 70,102 | synthesis, run 03 |
-| Starting utilization | 46% | 47.2% (core 190.78 x 345.06 um) | run 03 |
-| DRC, LVS, routing, antennas | clean | not run | |
+| Snapshot error | <= half an LSB of the block scale | half an LSB at worst | bench run `snapshots`, model tests |
+| SLVT share | <= 35% of cells | 8.3% of placed cells | `make vt-mix`, run 03 |
+| Static IR drop per rail | <= 3% | 2.83% (19.8 mV) at 222.7 mW (estimate) | sign-off `ir`, run 04 |
+| DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing`, run 04 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught | sign-off `mutants`, run 04 |
+| Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 95,734 placed | run 04 |
+| Starting utilization | 46% | frozen outline sized for 46% | `flow/floorplan.tcl` |
 
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
 flip-flops (21,256). The design was neither padded nor cut, and the
-specification's planned size was corrected.
+specification's planned size was corrected. Hold repair after the clock tree
+adds about 13,700 buffers, mostly on scan hops between registers on different
+clock branches.
 
-Closed: the specification and interface documents, the reference and cycle
-models, two Murphi protocol models, the full-size RTL, the self-checking
-testbench (ten runs, all passing in sign-off's bench check, with mutants
-passing their bars), the constraints of both modes, synthesis, the floorplan,
-power grid with a static IR check, scan swap and stitching of 32 chains,
-placement, equivalence of the placed netlist with the RTL, and sign-off's
-early check on the placed design.
+RTL freeze is declared at commit 12006e6. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline was frozen with it at a core of 195.696 x 345.06 um and a die of
+203.256 x 349.38 um (71,014 um2).
 
-Also closed: the project's own Vt-mix, utilization, scan-shift (all 32
-chains) and four-state reset checks, each seen to fail on a bad input.
+Open items:
 
-Open: clock trees, hold repair, routing, GDS, extraction and the full sign-off
-run; coverage; four
-mutants that survive within the bars (`build/ci/signoff_function`), which
-still need better tests. The design is flat, so there is no separate
-flat-timing run across levels.
+- The sign-off run on the frozen outline with port buffers (run 05) is the
+  next record; `signoff/pending` lists what is still failing.
+- Four mutants survive within the bars: three were shown to change no port
+  behaviour under legal inputs (`read_crossbar.sv:132`,
+  `snapshot_staging.sv:124` and `:268`, the last changing drain timing
+  only), and one (`gather_scheduler.sv:261`, a scheduler clash bit) still
+  has no test that reaches it.
+- Global routing ends with a few gcell edges over the adjusted capacity,
+  each with free tracks, which detailed routing clears (0 violations).
+- The snapshot pacing of an aligned round was measured at 18.0 cycles a
+  snapshot against the 16 that the port alone allows.
+
+The design is flat, so there is no separate flat-timing run across levels.
 
 ## Building and testing
 
@@ -78,8 +88,10 @@ RTL, the Vt mix, a scan shift through every chain, a four-state reset
 simulation, and sign-off's early run on the placed DEF. It ends with a line
 `N passed, N failed`. `.ci/run` installs pytest and calls it.
 
-Other targets: `make place` (synthesis to detailed placement, redone by
-content), `make ir`, `make check-floorplan`, `make picture`, `make equiv`,
+Other targets: `make signoff` (every stage from synthesis to GDS, the full
+sign-off run and the project's own checks, about 75 minutes), `make layout`
+(synthesis to GDS, about 6 minutes), `make place` (synthesis to detailed
+placement, redone by content), `make ir`, `make check-floorplan`, `make picture`, `make equiv`,
 `make bench` (all testbench runs in both simulators) and `make model` (model
 tests and the Murphi models, outside CI; needs the Debian package rumur).
 Build products go to `build/`, which is best made a link to a folder under
