@@ -234,6 +234,10 @@ proc remove_dead {net} {
     foreach input $inputs { remove_dead $input }
 }
 
+# A buffer of its own drives each scan output, since the last flop of a
+# chain also feeds logic and every switching port must meet a buffer.
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
 set report [open $layout_dir/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
@@ -245,16 +249,23 @@ foreach chain $chains {
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
     if {$old ne "NULL"} { remove_dead $old }
     set head [lindex $chain 0]
     set tail [lindex $chain end]
+    set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$index"]
+    set drive  [odb::dbNet_create $block "scan_out_drive_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $drive
+    $port connect $drive
+    $buffer setLocation {*}[$tail getLocation]
+    $buffer setPlacementStatus PLACED
     puts $report [format "chain %2d %-4s %5d flops  first %s  last %s" $index $domain($head) [llength $chain] \
         [$head getName] [$tail getName]]
     incr index
 }
 close $report
 puts "scan_stitch: $index chains, lengths [lmap chain $chains {llength $chain}]"
+global_connect
 
 # ---------------------------------------------------------------- checkpoint
 write_db  $layout_dir/scan_stitch.odb
