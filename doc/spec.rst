@@ -461,18 +461,18 @@ The synthesized cells take about 11,400 um2, and the scan swap adds about
 1,550 um2. At RTL freeze the outline was fixed from the area after detailed
 placement, which port buffers and repair had grown further: cells 13,681 um2,
 taps 216 um2 and macros 17,157 um2 make 31,054 um2, and at 46% that needs
-67,509 um2. The core keeps the height of 345.06 um (1,278 rows) that the bank
-columns need, so it is 3,624 sites wide.
+67,509 um2. At the 345.06 um that the bank columns need, that core would be
+only 1.76 times as tall as wide, so 14 rows were added.
 
 ========== ====================== =============
 Outline    Size (um)              Area (um2)
 ========== ====================== =============
-Core       195.696 x 345.06       67,528
-Die        203.256 x 349.38       71,014
+Core       193.536 x 348.84       67,513
+Die        201.096 x 353.16       71,019
 ========== ====================== =============
 
 The die adds 2.16 um on the west, south and north sides and the 5.4 um pin
-strip on the east side. It is 1.7 times as tall as it is wide.
+strip on the east side. The core is 1.80 times as tall as it is wide.
 
 8.2 Macro placement
 -------------------

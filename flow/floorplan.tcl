@@ -55,7 +55,11 @@ puts [format "floorplan: cells %.0f um2 (%d flops, scan +%.0f), macros %.0f um2,
 # grown past the synthesized sum above:
 #
 #   cells 13,681 + taps 216 + macros 17,157 = 31,054 um2
-#   31,054 / 0.46 = 67,509 um2, / 345.06 = 195.65 um, 3,624 sites
+#   31,054 / 0.46 = 67,509 um2
+#
+# At the 345.06 um that the bank columns need, that core would be only 1.76
+# times as tall as wide, so 14 rows were added: 1,292 rows (348.84 um) by
+# 3,584 sites (193.536 um) keep 67,514 um2 at 1.80 times as tall as wide.
 set core_sites   $frozen_core_sites
 set core_width   [expr {$core_sites * $site_width}]
 puts [format "floorplan: frozen core %.3f x %.2f um" $core_width $core_height]

@@ -36,8 +36,8 @@ set site_width        0.054
 set row_height        0.270
 set utilization       0.46
 set utilization_tolerance 0.03
-set core_rows         1278
-set frozen_core_sites 3624
+set core_rows         1292
+set frozen_core_sites 3584
 set core_margin       2.16
 set pin_strip         5.40
 set min_row_length    14.0

@@ -55,8 +55,8 @@ clock branches.
 
 RTL freeze is declared at commit 12006e6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-outline was frozen with it at a core of 195.696 x 345.06 um and a die of
-203.256 x 349.38 um (71,014 um2).
+outline was frozen with it at a core of 193.536 x 348.84 um and a die of
+201.096 x 353.16 um (71,019 um2).
 
 Open items:
 
