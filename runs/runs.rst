@@ -17,6 +17,8 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 02  de94d87   detailed pl.  -253.6   -138,042  -6.2   0.095         10,830 um2    02_first_placement.rst
 03  10c2d96   detailed pl.  +4.0     0         -7.3   0.095         11,427 um2    03_vt_and_margin.rst
 04  c1035d8   full sign-off +46.2    0         +2.4   6 edges  0    14,971 um2    04_first_signoff.rst
+05  119cf92   full sign-off +23.6    0         +0.3   13 edges 0    15,139 um2    05_second_signoff.rst
+06  2f98f78   GDS, flow     +19.4    0         +4.3   31 edges 0                  05_second_signoff.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed

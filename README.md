@@ -23,28 +23,32 @@ SRAMs at the north end, and the cell density between them.
 
 ## Status
 
-The block is routed and streamed to GDS, and it is **not signed off**. The
-last full sign-off (run 04, commit c1035d8) passed 27 checks and failed two:
-`electrical` (30 ports with no buffer, since fixed in the flow) and `record`
-(no `runs/signoff.csv` yet). The table gives each target against the latest
-measured figure. Timing, power and IR figures rest on the abstract SRAM
+The block is routed and streamed to GDS, and it is **not signed off**: no
+single sign-off run has yet passed every check. The last full run (run 05,
+commit 119cf92) passed 27 checks and failed only `electrical`, on four scan
+outputs with no buffer. That fault was fixed in commit 28ec98a and the
+electrical check then passed alone on the fixed layout. The outline changed
+once more after that (commit 2f98f78), and no full run has been made on the
+current layout. `signoff/pending` is therefore empty of known misses, and the
+next `make signoff` is the check. The table gives each target against the
+latest measured figure. Timing, power and IR figures rest on the abstract SRAM
 models (typical-only Liberty, 5 mW per macro) and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +46.2 ps worst (estimate) | sign-off `slack`, run 04 |
-| Hold at SS and FF, extracted | slack >= 0 | +2.4 ps worst (estimate) | sign-off `slack`, run 04 |
-| Scan shift at 200 MHz | slack >= 0 | met (part of the 36 slack items) | sign-off `slack`, run 04 |
+| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +23.6 ps worst (estimate); +19.4 ps in the flow's own timing of the current layout | sign-off `slack`, run 05; run 06 |
+| Hold at SS and FF, extracted | slack >= 0 | +0.3 ps worst (estimate); +4.3 ps in the flow's timing of the current layout | sign-off `slack`, run 05; run 06 |
+| Scan shift at 200 MHz | slack >= 0 | met (part of the 36 slack items) | sign-off `slack`, run 05 |
 | Gather latency, every bank | <= 8 cycles | 7 cycles | bench run `latency`, sign-off goal |
 | Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst) | bench run `workload`, sign-off goal |
 | Aligned chunk boundaries | reported | 8.610 cycles a gather | bench run `aligned` |
 | Snapshot error | <= half an LSB of the block scale | half an LSB at worst | bench run `snapshots`, model tests |
 | SLVT share | <= 35% of cells | 8.3% of placed cells | `make vt-mix`, run 03 |
-| Static IR drop per rail | <= 3% | 2.83% (19.8 mV) at 222.7 mW (estimate) | sign-off `ir`, run 04 |
-| DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing`, run 04 |
+| Static IR drop per rail | <= 3% | 2.94% at 224.4 mW (estimate) | sign-off `ir`, run 05 |
+| DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing`, run 05 |
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught | sign-off `mutants`, run 04 |
-| Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 95,734 placed | run 04 |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught | sign-off `mutants`, run 05 |
+| Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 97,768 placed | run 05 |
 | Starting utilization | 46% | frozen outline sized for 46% | `flow/floorplan.tcl` |
 
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
@@ -60,15 +64,21 @@ outline was frozen with it at a core of 193.536 x 348.84 um and a die of
 
 Open items:
 
-- The sign-off run on the frozen outline with port buffers (run 05) is the
-  next record; `signoff/pending` lists what is still failing.
+- A full sign-off run on the current layout (commit 2f98f78 or later).
+- Hold at FF (+0.3 ps in run 05) and IR drop (2.94% against 3%) have little
+  margin. Reordering scan chains by clock leaf after the tree should remove
+  most of the 13,700 hold buffers and some of the drop.
+- The static IR drop on the routed grid is taken from sign-off alone; the
+  project's own floorplan-grid check (SRAMs only) has not been cross-checked
+  against it on the routed grid.
 - Four mutants survive within the bars: three were shown to change no port
   behaviour under legal inputs (`read_crossbar.sv:132`,
   `snapshot_staging.sv:124` and `:268`, the last changing drain timing
   only), and one (`gather_scheduler.sv:261`, a scheduler clash bit) still
   has no test that reaches it.
-- Global routing ends with a few gcell edges over the adjusted capacity,
-  each with free tracks, which detailed routing clears (0 violations).
+- Global routing ends with 6 to 31 gcell edges over the adjusted capacity,
+  each with free tracks, which detailed routing clears (0 violations); the
+  route stage stops on detailed-route violations, not on that count.
 - The snapshot pacing of an aligned round was measured at 18.0 cycles a
   snapshot against the 16 that the port alone allows.
 
