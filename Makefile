@@ -155,12 +155,14 @@ layout: gds picture
 # ---------------------------------------------------------------- sign-off
 # From a clean tree: every stage from synthesis to GDS, the sign-off command
 # and then the project's own checks, which OWN_CHECKS names as make targets.
-OWN_CHECKS ?= vt-mix utilization scan-shift reset-x bank-note
+# The bench runs ahead of the bank note, which reads their logs.
+OWN_CHECKS ?= vt-mix utilization scan-shift reset-x bench bank-note
 SIGNOFF_OUT := build/signoff/becrux_psc
 
 signoff: gds
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def $(OWN_CHECKS)
+	$(MAKE) --no-print-directory VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
+	    BANK_STAGE=final $(OWN_CHECKS)
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
