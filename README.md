@@ -29,8 +29,8 @@ commit 119cf92) passed 27 checks and failed only `electrical`, on four scan
 outputs with no buffer. That fault was fixed in commit 28ec98a and the
 electrical check then passed alone on the fixed layout. The outline changed
 once more after that (commit 2f98f78), and no full run has been made on the
-current layout. `signoff/pending` is therefore empty of known misses, and the
-next `make signoff` is the check. The table gives each target against the
+current layout. No miss is known on it, so there is no `signoff/pending`
+file, and the next `make signoff` is the check. The table gives each target against the
 latest measured figure. Timing, power and IR figures rest on the abstract SRAM
 models (typical-only Liberty, 5 mW per macro) and are estimates.
 
@@ -46,7 +46,7 @@ models (typical-only Liberty, 5 mW per macro) and are estimates.
 | SLVT share | <= 35% of cells | 8.3% of placed cells | `make vt-mix`, run 03 |
 | Static IR drop per rail | <= 3% | 2.94% at 224.4 mW (estimate) | sign-off `ir`, run 05 |
 | DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing`, run 05 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` (passed in run 05) |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught | sign-off `mutants`, run 05 |
 | Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 97,768 placed | run 05 |
 | Starting utilization | 46% | frozen outline sized for 46% | `flow/floorplan.tcl` |
