@@ -30,19 +30,28 @@ $(SCAN_DIR)/cells.f: $(CELL_MODELS)
 	@printf -- '-v %s\n' $^ $(SCAN_DIR)/cells/*.v > $@
 
 # ---------------------------------------------------------------- scan shift
-# The chains are read from the stitching report and shifted through the
-# placed netlist, with the path delays and timing checks off.
+# The chains are read from a chain report and shifted through a netlist,
+# with the path delays and timing checks off. The clock tree stage orders
+# the chains anew, so the final netlist goes with build/layout/scan_chains_cts.rpt
+# and the placed one with build/layout/scan_chains.rpt. Each report gets a
+# table folder of its own, so that a table from another report is never reused.
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place_detail.v
 SCAN_REPORT  ?= $(LAYOUT_DIR)/scan_chains.rpt
+SCAN_TABLE   := $(SCAN_DIR)/$(basename $(notdir $(SCAN_REPORT)))
 SRAM_MODELS  := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 
-$(SCAN_DIR)/scan_chains.svh: $(SCAN_REPORT) scripts/scan_chains.py flow/settings.tcl
+$(SCAN_TABLE)/scan_chains.svh: $(SCAN_REPORT) scripts/scan_chains.py flow/settings.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chains.py $< --settings flow/settings.tcl -o $@
 
-scan-shift: $(SCAN_DIR)/cells.f $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
+# Netlist of the final layout
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb flow/write_netlist.tcl
+	@STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/write_netlist_final.log; exit 1; }
+
+scan-shift: $(SCAN_DIR)/cells.f $(SCAN_TABLE)/scan_chains.svh $(SCAN_NETLIST)
 	@$(CHECK_SIM) -f $(SCAN_DIR)/cells.f $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv \
-	    +incdir+$(SCAN_DIR) -nospecify --top scan_shift_tb --cache $(SCAN_DIR)/cache \
+	    +incdir+$(SCAN_TABLE) -nospecify --top scan_shift_tb --cache $(SCAN_DIR)/cache \
 	    > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
 	grep -E '^chain|SCAN' $(SCAN_DIR)/scan_shift.log | grep -v ' pass$$'; \
 	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
