@@ -13,9 +13,10 @@ SDC_FUNC   := constraints/func.sdc
 SDC_SHIFT  := constraints/shift.sdc
 SETTINGS   := flow/settings.tcl
 PYTHON     ?= python3
+SIGNOFF_OUT := build/signoff/becrux_psc
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir place place-checks check-floorplan cts route final gds layout signoff picture model bench ci FORCE
+.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture model bench ci FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(HASH_DIR)/%.inputs
 
@@ -60,13 +61,29 @@ $(LAYOUT_DIR)/%.odb: $(HASH_DIR)/%.inputs
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 # ---------------------------------------------------------------- IR drop
-$(HASH_DIR)/ir_check.inputs: flow/ir_check.tcl $(SETTINGS) $(LAYOUT_DIR)/pdn.odb
+# The floorplan grid with the SRAMs alone, and the routed grid with every
+# cell. The sign-off configuration must feed the grid at the planned points,
+# and its drop must agree with the routed-grid figure.
+$(HASH_DIR)/ir_check.inputs:  flow/ir_check.tcl flow/feed_points.tcl $(SETTINGS) $(LAYOUT_DIR)/pdn.odb
+$(HASH_DIR)/ir_routed.inputs: flow/ir_routed.tcl flow/feed_points.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/final.odb
 
 $(LAYOUT_DIR)/ir_check.rpt: $(HASH_DIR)/ir_check.inputs
 	$(call layout_stage,ir_check)
 
+$(LAYOUT_DIR)/ir_routed.rpt: $(HASH_DIR)/ir_routed.inputs
+	$(call layout_stage,ir_routed)
+
 ir: $(LAYOUT_DIR)/ir_check.rpt
 	@cat $<
+
+ir-sources: $(LAYOUT_DIR)/ir_check.rpt
+	$(PYTHON) scripts/ir_compare.py sources --config signoff/becrux_psc.toml --planned $(LAYOUT_DIR)/power_sources.toml
+
+ir-routed: $(LAYOUT_DIR)/ir_routed.rpt
+	@cat $<
+
+ir-compare: $(LAYOUT_DIR)/ir_routed.rpt
+	$(PYTHON) scripts/ir_compare.py drop --own $< --signoff $(SIGNOFF_OUT)/report.json
 
 # ---------------------------------------------------------------- placement
 $(HASH_DIR)/place_global.inputs: flow/place_global.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/pdn.odb
@@ -110,9 +127,10 @@ place-checks: $(LAYOUT_DIR)/place_detail_func_checks.rpt $(LAYOUT_DIR)/place_det
 # at the slow and fast corners through flow/scenes.tcl.
 SCENES := flow/scenes.tcl
 
-$(HASH_DIR)/cts.inputs:    flow/cts.tcl    $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
+$(HASH_DIR)/cts.inputs:    flow/cts.tcl flow/scan_order.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
 $(HASH_DIR)/route.inputs:  flow/route.tcl  $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/cts.odb
-$(HASH_DIR)/finish.inputs: flow/finish.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/route.odb
+$(HASH_DIR)/eco.inputs:    flow/eco.tcl    $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/route.odb
+$(HASH_DIR)/finish.inputs: flow/finish.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/eco.odb
 
 $(LAYOUT_DIR)/final.odb: $(HASH_DIR)/finish.inputs
 	$(call layout_stage,finish)
@@ -124,6 +142,10 @@ route: $(LAYOUT_DIR)/route.odb
 	@echo "overflow at global route: $$($(PNR_ROUTE_OVERFLOW) $(LAYOUT_DIR)/route.log)"
 	@echo "violations after detailed route: $$($(PNR_ROUTE_VIOLATIONS) $(LAYOUT_DIR)/route.log)"
 	@cat $(LAYOUT_DIR)/route_global_timing.rpt
+
+eco: $(LAYOUT_DIR)/eco.odb
+	@grep -E '^eco:' $(LAYOUT_DIR)/eco.log
+	@cat $(LAYOUT_DIR)/eco_before_timing.rpt
 
 final: $(LAYOUT_DIR)/final.odb
 	@cat $(LAYOUT_DIR)/final_checks.rpt $(LAYOUT_DIR)/final_timing.rpt
@@ -155,14 +177,20 @@ layout: gds picture
 # ---------------------------------------------------------------- sign-off
 # From a clean tree: every stage from synthesis to GDS, the sign-off command
 # and then the project's own checks, which OWN_CHECKS names as make targets.
-# The bench runs ahead of the bank note, which reads their logs.
-OWN_CHECKS ?= vt-mix utilization scan-shift reset-x bench bank-note
-SIGNOFF_OUT := build/signoff/becrux_psc
+# The own checks run even when the command fails, and either failing fails
+# the target. The bench runs ahead of the bank note, which reads its logs.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note
+SIGNOFF_FLAGS ?=
 
 signoff: gds
-	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
-	    BANK_STAGE=final $(OWN_CHECKS)
+	@status=0; \
+	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
+	    SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_cts.rpt \
+	    BANK_STAGE=final $(OWN_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
+	exit $$status
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb

@@ -119,6 +119,9 @@ foreach entry $srams {
         [$sram getName] [$feed getName] [expr {$best_distance / double($units)}] [$best getName]]
 }
 
+# ---------------------------------------------------------------- scan order by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # ---------------------------------------------------------------- constraints after the tree
 read_modes_again
 estimate_parasitics -placement

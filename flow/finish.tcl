@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 source [file join [file dirname [info script]] scenes.tcl]
 set ::clock_tree_built 1
 read_modes_again

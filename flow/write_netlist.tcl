@@ -1,11 +1,12 @@
 # ============================================================================
 # write_netlist.tcl
-# Verilog netlist of the placed design
+# Verilog netlist of a layout checkpoint
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $layout_dir/place_detail.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place_detail"}]
+read_db $layout_dir/$stage.odb
 
 # Taps, fill and decaps carry no logic, so they are left out.
 set physical_only {}
@@ -17,4 +18,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-write_verilog -remove_cells $physical_only $layout_dir/place_detail.v
+write_verilog -remove_cells $physical_only $layout_dir/$stage.v
