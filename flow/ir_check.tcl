@@ -30,44 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- feed points
-# Bumps of each rail sit on a 50 um pitch, VSS offset by half a pitch in both
-# directions. Each bump feeds the M9 straps of its net under its pad at
-# points spread across the pad.
-set die    [$block getDieArea]
-set die_x1 [expr {double([$die xMax]) / $units}]
-set die_y1 [expr {double([$die yMax]) / $units}]
-
-proc m9_straps {net_name} {
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set straps {}
-    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
-                                 [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
-        }
-    }
-    return $straps
-}
-
-proc feed_points {net_name first} {
-    global bump_pitch bump_pad feed_step die_x1 die_y1
-    set points {}
-    set half [expr {$bump_pad / 2}]
-    for {set bump_x $first} {$bump_x < $die_x1} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-        for {set bump_y $first} {$bump_y < $die_y1} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-            foreach strap [m9_straps $net_name] {
-                lassign $strap x0 y0 x1 y1
-                set x [expr {($x0 + $x1) / 2}]
-                if {$x < $bump_x - $half || $x > $bump_x + $half} continue
-                for {set y [expr {$bump_y - $half + $feed_step / 2}]} {$y < $bump_y + $half} {set y [expr {$y + $feed_step}]} {
-                    if {$y > $y0 && $y < $y1} { lappend points [list $x $y [expr {$x1 - $x0}]] }
-                }
-            }
-        }
-    }
-    return $points
-}
+source [file join [file dirname [info script]] feed_points.tcl]
 
 set first(VDD) [expr {$bump_pitch / 2}]
 set first(VSS) $bump_pitch
@@ -77,33 +40,18 @@ set volts(VSS) 0.0
 # ---------------------------------------------------------------- analysis
 set report [open $layout_dir/ir_check.rpt w]
 set toml   [open $layout_dir/power_sources.toml w]
+puts $toml {[power]}
 puts $report "Static IR drop on the floorplan grid, $srams SRAMs at [expr {$sram_power_w * 1e3}] mW"
 puts $report [format "%-5s %8s %10s %10s %8s" net points worst_mv drop_pct limit]
 set failed 0
 foreach net_name {VDD VSS} {
-    set points [feed_points $net_name $first($net_name)]
     set source_file $layout_dir/ir_$net_name.vsrc
-    set stream [open $source_file w]
-    foreach point $points {
-        lassign $point x y size
-        puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts($net_name)]
-    }
-    close $stream
+    set points [write_feed_points $net_name $first($net_name) $volts($net_name) $source_file]
     puts $toml "sources.$net_name = \[[join [lmap point $points {format {["M9", %.3f, %.3f]} {*}[lrange $point 0 1]}] {, }]\]"
 
     set_pdnsim_net_voltage -net $net_name -voltage $volts($net_name)
     analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $layout_dir/ir_$net_name.csv
-
-    # Worst instance pin of the net, from the voltage file.
-    set stream [open $layout_dir/ir_$net_name.csv]
-    gets $stream header
-    set column [lsearch [split $header ,] Voltage]
-    set worst 0.0
-    while {[gets $stream line] >= 0} {
-        set value [lindex [split $line ,] $column]
-        set worst [expr {max($worst, abs($value - $volts($net_name)))}]
-    }
-    close $stream
+    set worst [worst_drop $layout_dir/ir_$net_name.csv $volts($net_name)]
     set drop_pct [expr {100.0 * $worst / $supply_volts}]
     set verdict [expr {$drop_pct > $ir_limit_pct ? "FAIL" : "pass"}]
     if {$drop_pct > $ir_limit_pct} { set failed 1 }

@@ -49,6 +49,7 @@ step "slot range at 12 banks" make --no-print-directory -f tools/bench.mk bench-
 step "synthesis to detailed placement" make --no-print-directory place
 step "placement checks" make --no-print-directory place-checks
 step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "feed points of the sign-off configuration" make --no-print-directory ir-sources
 step "equivalence of the placed netlist" make --no-print-directory equiv
 step "Vt mix of the placed design" make --no-print-directory vt-mix
 step "scan shift through every chain" make --no-print-directory scan-shift

@@ -105,100 +105,114 @@ reason = "the scan enable is timed against clk and stays high through a whole sh
 [power]
 workload = "test=workload"
 
-# Feed points on the M9 straps under each bump pad, bumps on a 50 um pitch
+# Feed points on the M9 straps under each bump pad, bumps on a 50 um pitch.
+# Written by flow/ir_check.tcl from the floorplan grid (make ir), and held
+# equal to it by scripts/ir_compare.py.
 sources.VDD = [
-    ["M9",  31.160,  19.000], ["M9",  31.160,  23.000], ["M9",  31.160,  27.000], ["M9",  31.160,  31.000],
-    ["M9",  23.160,  19.000], ["M9",  23.160,  23.000], ["M9",  23.160,  27.000], ["M9",  23.160,  31.000],
-    ["M9",  31.160,  69.000], ["M9",  31.160,  73.000], ["M9",  31.160,  77.000], ["M9",  31.160,  81.000],
-    ["M9",  23.160,  69.000], ["M9",  23.160,  73.000], ["M9",  23.160,  77.000], ["M9",  23.160,  81.000],
-    ["M9",  31.160, 119.000], ["M9",  31.160, 123.000], ["M9",  31.160, 127.000], ["M9",  31.160, 131.000],
-    ["M9",  23.160, 119.000], ["M9",  23.160, 123.000], ["M9",  23.160, 127.000], ["M9",  23.160, 131.000],
-    ["M9",  31.160, 169.000], ["M9",  31.160, 173.000], ["M9",  31.160, 177.000], ["M9",  31.160, 181.000],
-    ["M9",  23.160, 169.000], ["M9",  23.160, 173.000], ["M9",  23.160, 177.000], ["M9",  23.160, 181.000],
-    ["M9",  31.160, 219.000], ["M9",  31.160, 223.000], ["M9",  31.160, 227.000], ["M9",  31.160, 231.000],
-    ["M9",  23.160, 219.000], ["M9",  23.160, 223.000], ["M9",  23.160, 227.000], ["M9",  23.160, 231.000],
-    ["M9",  31.160, 269.000], ["M9",  31.160, 273.000], ["M9",  31.160, 277.000], ["M9",  31.160, 281.000],
-    ["M9",  23.160, 269.000], ["M9",  23.160, 273.000], ["M9",  23.160, 277.000], ["M9",  23.160, 281.000],
-    ["M9",  31.160, 319.000], ["M9",  31.160, 323.000], ["M9",  31.160, 327.000], ["M9",  31.160, 331.000],
-    ["M9",  23.160, 319.000], ["M9",  23.160, 323.000], ["M9",  23.160, 327.000], ["M9",  23.160, 331.000],
-    ["M9",  79.160,  19.000], ["M9",  79.160,  23.000], ["M9",  79.160,  27.000], ["M9",  79.160,  31.000],
-    ["M9",  71.160,  19.000], ["M9",  71.160,  23.000], ["M9",  71.160,  27.000], ["M9",  71.160,  31.000],
-    ["M9",  79.160,  69.000], ["M9",  79.160,  73.000], ["M9",  79.160,  77.000], ["M9",  79.160,  81.000],
-    ["M9",  71.160,  69.000], ["M9",  71.160,  73.000], ["M9",  71.160,  77.000], ["M9",  71.160,  81.000],
-    ["M9",  79.160, 119.000], ["M9",  79.160, 123.000], ["M9",  79.160, 127.000], ["M9",  79.160, 131.000],
-    ["M9",  71.160, 119.000], ["M9",  71.160, 123.000], ["M9",  71.160, 127.000], ["M9",  71.160, 131.000],
-    ["M9",  79.160, 169.000], ["M9",  79.160, 173.000], ["M9",  79.160, 177.000], ["M9",  79.160, 181.000],
-    ["M9",  71.160, 169.000], ["M9",  71.160, 173.000], ["M9",  71.160, 177.000], ["M9",  71.160, 181.000],
-    ["M9",  79.160, 219.000], ["M9",  79.160, 223.000], ["M9",  79.160, 227.000], ["M9",  79.160, 231.000],
-    ["M9",  71.160, 219.000], ["M9",  71.160, 223.000], ["M9",  71.160, 227.000], ["M9",  71.160, 231.000],
-    ["M9",  79.160, 269.000], ["M9",  79.160, 273.000], ["M9",  79.160, 277.000], ["M9",  79.160, 281.000],
-    ["M9",  71.160, 269.000], ["M9",  71.160, 273.000], ["M9",  71.160, 277.000], ["M9",  71.160, 281.000],
-    ["M9",  79.160, 319.000], ["M9",  79.160, 323.000], ["M9",  79.160, 327.000], ["M9",  79.160, 331.000],
-    ["M9",  71.160, 319.000], ["M9",  71.160, 323.000], ["M9",  71.160, 327.000], ["M9",  71.160, 331.000],
-    ["M9", 127.160,  19.000], ["M9", 127.160,  23.000], ["M9", 127.160,  27.000], ["M9", 127.160,  31.000],
-    ["M9", 119.160,  19.000], ["M9", 119.160,  23.000], ["M9", 119.160,  27.000], ["M9", 119.160,  31.000],
-    ["M9", 127.160,  69.000], ["M9", 127.160,  73.000], ["M9", 127.160,  77.000], ["M9", 127.160,  81.000],
-    ["M9", 119.160,  69.000], ["M9", 119.160,  73.000], ["M9", 119.160,  77.000], ["M9", 119.160,  81.000],
-    ["M9", 127.160, 119.000], ["M9", 127.160, 123.000], ["M9", 127.160, 127.000], ["M9", 127.160, 131.000],
-    ["M9", 119.160, 119.000], ["M9", 119.160, 123.000], ["M9", 119.160, 127.000], ["M9", 119.160, 131.000],
-    ["M9", 127.160, 169.000], ["M9", 127.160, 173.000], ["M9", 127.160, 177.000], ["M9", 127.160, 181.000],
-    ["M9", 119.160, 169.000], ["M9", 119.160, 173.000], ["M9", 119.160, 177.000], ["M9", 119.160, 181.000],
-    ["M9", 127.160, 219.000], ["M9", 127.160, 223.000], ["M9", 127.160, 227.000], ["M9", 127.160, 231.000],
-    ["M9", 119.160, 219.000], ["M9", 119.160, 223.000], ["M9", 119.160, 227.000], ["M9", 119.160, 231.000],
-    ["M9", 127.160, 269.000], ["M9", 127.160, 273.000], ["M9", 127.160, 277.000], ["M9", 127.160, 281.000],
-    ["M9", 119.160, 269.000], ["M9", 119.160, 273.000], ["M9", 119.160, 277.000], ["M9", 119.160, 281.000],
-    ["M9", 127.160, 319.000], ["M9", 127.160, 323.000], ["M9", 127.160, 327.000], ["M9", 127.160, 331.000],
-    ["M9", 119.160, 319.000], ["M9", 119.160, 323.000], ["M9", 119.160, 327.000], ["M9", 119.160, 331.000],
-    ["M9", 175.160,  19.000], ["M9", 175.160,  23.000], ["M9", 175.160,  27.000], ["M9", 175.160,  31.000],
-    ["M9", 167.160,  19.000], ["M9", 167.160,  23.000], ["M9", 167.160,  27.000], ["M9", 167.160,  31.000],
-    ["M9", 175.160,  69.000], ["M9", 175.160,  73.000], ["M9", 175.160,  77.000], ["M9", 175.160,  81.000],
-    ["M9", 167.160,  69.000], ["M9", 167.160,  73.000], ["M9", 167.160,  77.000], ["M9", 167.160,  81.000],
-    ["M9", 175.160, 119.000], ["M9", 175.160, 123.000], ["M9", 175.160, 127.000], ["M9", 175.160, 131.000],
-    ["M9", 167.160, 119.000], ["M9", 167.160, 123.000], ["M9", 167.160, 127.000], ["M9", 167.160, 131.000],
-    ["M9", 175.160, 169.000], ["M9", 175.160, 173.000], ["M9", 175.160, 177.000], ["M9", 175.160, 181.000],
-    ["M9", 167.160, 169.000], ["M9", 167.160, 173.000], ["M9", 167.160, 177.000], ["M9", 167.160, 181.000],
-    ["M9", 175.160, 219.000], ["M9", 175.160, 223.000], ["M9", 175.160, 227.000], ["M9", 175.160, 231.000],
-    ["M9", 167.160, 219.000], ["M9", 167.160, 223.000], ["M9", 167.160, 227.000], ["M9", 167.160, 231.000],
-    ["M9", 175.160, 269.000], ["M9", 175.160, 273.000], ["M9", 175.160, 277.000], ["M9", 175.160, 281.000],
-    ["M9", 167.160, 269.000], ["M9", 167.160, 273.000], ["M9", 167.160, 277.000], ["M9", 167.160, 281.000],
-    ["M9", 175.160, 319.000], ["M9", 175.160, 323.000], ["M9", 175.160, 327.000], ["M9", 175.160, 331.000],
-    ["M9", 167.160, 319.000], ["M9", 167.160, 323.000], ["M9", 167.160, 327.000], ["M9", 167.160, 331.000],
+    ["M9",   31.160,   19.000], ["M9",   31.160,   23.000], ["M9",   31.160,   27.000], ["M9",   31.160,   31.000],
+    ["M9",   23.160,   19.000], ["M9",   23.160,   23.000], ["M9",   23.160,   27.000], ["M9",   23.160,   31.000],
+    ["M9",   31.160,   69.000], ["M9",   31.160,   73.000], ["M9",   31.160,   77.000], ["M9",   31.160,   81.000],
+    ["M9",   23.160,   69.000], ["M9",   23.160,   73.000], ["M9",   23.160,   77.000], ["M9",   23.160,   81.000],
+    ["M9",   31.160,  119.000], ["M9",   31.160,  123.000], ["M9",   31.160,  127.000], ["M9",   31.160,  131.000],
+    ["M9",   23.160,  119.000], ["M9",   23.160,  123.000], ["M9",   23.160,  127.000], ["M9",   23.160,  131.000],
+    ["M9",   31.160,  169.000], ["M9",   31.160,  173.000], ["M9",   31.160,  177.000], ["M9",   31.160,  181.000],
+    ["M9",   23.160,  169.000], ["M9",   23.160,  173.000], ["M9",   23.160,  177.000], ["M9",   23.160,  181.000],
+    ["M9",   31.160,  219.000], ["M9",   31.160,  223.000], ["M9",   31.160,  227.000], ["M9",   31.160,  231.000],
+    ["M9",   23.160,  219.000], ["M9",   23.160,  223.000], ["M9",   23.160,  227.000], ["M9",   23.160,  231.000],
+    ["M9",   31.160,  269.000], ["M9",   31.160,  273.000], ["M9",   31.160,  277.000], ["M9",   31.160,  281.000],
+    ["M9",   23.160,  269.000], ["M9",   23.160,  273.000], ["M9",   23.160,  277.000], ["M9",   23.160,  281.000],
+    ["M9",   31.160,  319.000], ["M9",   31.160,  323.000], ["M9",   31.160,  327.000], ["M9",   31.160,  331.000],
+    ["M9",   23.160,  319.000], ["M9",   23.160,  323.000], ["M9",   23.160,  327.000], ["M9",   23.160,  331.000],
+    ["M9",   79.160,   19.000], ["M9",   79.160,   23.000], ["M9",   79.160,   27.000], ["M9",   79.160,   31.000],
+    ["M9",   71.160,   19.000], ["M9",   71.160,   23.000], ["M9",   71.160,   27.000], ["M9",   71.160,   31.000],
+    ["M9",   79.160,   69.000], ["M9",   79.160,   73.000], ["M9",   79.160,   77.000], ["M9",   79.160,   81.000],
+    ["M9",   71.160,   69.000], ["M9",   71.160,   73.000], ["M9",   71.160,   77.000], ["M9",   71.160,   81.000],
+    ["M9",   79.160,  119.000], ["M9",   79.160,  123.000], ["M9",   79.160,  127.000], ["M9",   79.160,  131.000],
+    ["M9",   71.160,  119.000], ["M9",   71.160,  123.000], ["M9",   71.160,  127.000], ["M9",   71.160,  131.000],
+    ["M9",   79.160,  169.000], ["M9",   79.160,  173.000], ["M9",   79.160,  177.000], ["M9",   79.160,  181.000],
+    ["M9",   71.160,  169.000], ["M9",   71.160,  173.000], ["M9",   71.160,  177.000], ["M9",   71.160,  181.000],
+    ["M9",   79.160,  219.000], ["M9",   79.160,  223.000], ["M9",   79.160,  227.000], ["M9",   79.160,  231.000],
+    ["M9",   71.160,  219.000], ["M9",   71.160,  223.000], ["M9",   71.160,  227.000], ["M9",   71.160,  231.000],
+    ["M9",   79.160,  269.000], ["M9",   79.160,  273.000], ["M9",   79.160,  277.000], ["M9",   79.160,  281.000],
+    ["M9",   71.160,  269.000], ["M9",   71.160,  273.000], ["M9",   71.160,  277.000], ["M9",   71.160,  281.000],
+    ["M9",   79.160,  319.000], ["M9",   79.160,  323.000], ["M9",   79.160,  327.000], ["M9",   79.160,  331.000],
+    ["M9",   71.160,  319.000], ["M9",   71.160,  323.000], ["M9",   71.160,  327.000], ["M9",   71.160,  331.000],
+    ["M9",  127.160,   19.000], ["M9",  127.160,   23.000], ["M9",  127.160,   27.000], ["M9",  127.160,   31.000],
+    ["M9",  119.160,   19.000], ["M9",  119.160,   23.000], ["M9",  119.160,   27.000], ["M9",  119.160,   31.000],
+    ["M9",  127.160,   69.000], ["M9",  127.160,   73.000], ["M9",  127.160,   77.000], ["M9",  127.160,   81.000],
+    ["M9",  119.160,   69.000], ["M9",  119.160,   73.000], ["M9",  119.160,   77.000], ["M9",  119.160,   81.000],
+    ["M9",  127.160,  119.000], ["M9",  127.160,  123.000], ["M9",  127.160,  127.000], ["M9",  127.160,  131.000],
+    ["M9",  119.160,  119.000], ["M9",  119.160,  123.000], ["M9",  119.160,  127.000], ["M9",  119.160,  131.000],
+    ["M9",  127.160,  169.000], ["M9",  127.160,  173.000], ["M9",  127.160,  177.000], ["M9",  127.160,  181.000],
+    ["M9",  119.160,  169.000], ["M9",  119.160,  173.000], ["M9",  119.160,  177.000], ["M9",  119.160,  181.000],
+    ["M9",  127.160,  219.000], ["M9",  127.160,  223.000], ["M9",  127.160,  227.000], ["M9",  127.160,  231.000],
+    ["M9",  119.160,  219.000], ["M9",  119.160,  223.000], ["M9",  119.160,  227.000], ["M9",  119.160,  231.000],
+    ["M9",  127.160,  269.000], ["M9",  127.160,  273.000], ["M9",  127.160,  277.000], ["M9",  127.160,  281.000],
+    ["M9",  119.160,  269.000], ["M9",  119.160,  273.000], ["M9",  119.160,  277.000], ["M9",  119.160,  281.000],
+    ["M9",  127.160,  319.000], ["M9",  127.160,  323.000], ["M9",  127.160,  327.000], ["M9",  127.160,  331.000],
+    ["M9",  119.160,  319.000], ["M9",  119.160,  323.000], ["M9",  119.160,  327.000], ["M9",  119.160,  331.000],
+    ["M9",  175.160,   19.000], ["M9",  175.160,   23.000], ["M9",  175.160,   27.000], ["M9",  175.160,   31.000],
+    ["M9",  167.160,   19.000], ["M9",  167.160,   23.000], ["M9",  167.160,   27.000], ["M9",  167.160,   31.000],
+    ["M9",  175.160,   69.000], ["M9",  175.160,   73.000], ["M9",  175.160,   77.000], ["M9",  175.160,   81.000],
+    ["M9",  167.160,   69.000], ["M9",  167.160,   73.000], ["M9",  167.160,   77.000], ["M9",  167.160,   81.000],
+    ["M9",  175.160,  119.000], ["M9",  175.160,  123.000], ["M9",  175.160,  127.000], ["M9",  175.160,  131.000],
+    ["M9",  167.160,  119.000], ["M9",  167.160,  123.000], ["M9",  167.160,  127.000], ["M9",  167.160,  131.000],
+    ["M9",  175.160,  169.000], ["M9",  175.160,  173.000], ["M9",  175.160,  177.000], ["M9",  175.160,  181.000],
+    ["M9",  167.160,  169.000], ["M9",  167.160,  173.000], ["M9",  167.160,  177.000], ["M9",  167.160,  181.000],
+    ["M9",  175.160,  219.000], ["M9",  175.160,  223.000], ["M9",  175.160,  227.000], ["M9",  175.160,  231.000],
+    ["M9",  167.160,  219.000], ["M9",  167.160,  223.000], ["M9",  167.160,  227.000], ["M9",  167.160,  231.000],
+    ["M9",  175.160,  269.000], ["M9",  175.160,  273.000], ["M9",  175.160,  277.000], ["M9",  175.160,  281.000],
+    ["M9",  167.160,  269.000], ["M9",  167.160,  273.000], ["M9",  167.160,  277.000], ["M9",  167.160,  281.000],
+    ["M9",  175.160,  319.000], ["M9",  175.160,  323.000], ["M9",  175.160,  327.000], ["M9",  175.160,  331.000],
+    ["M9",  167.160,  319.000], ["M9",  167.160,  323.000], ["M9",  167.160,  327.000], ["M9",  167.160,  331.000]
 ]
 sources.VSS = [
-    ["M9",  51.160,  44.000], ["M9",  51.160,  48.000], ["M9",  51.160,  52.000], ["M9",  51.160,  56.000],
-    ["M9",  43.160,  44.000], ["M9",  43.160,  48.000], ["M9",  43.160,  52.000], ["M9",  43.160,  56.000],
-    ["M9",  51.160,  94.000], ["M9",  51.160,  98.000], ["M9",  51.160, 102.000], ["M9",  51.160, 106.000],
-    ["M9",  43.160,  94.000], ["M9",  43.160,  98.000], ["M9",  43.160, 102.000], ["M9",  43.160, 106.000],
-    ["M9",  51.160, 144.000], ["M9",  51.160, 148.000], ["M9",  51.160, 152.000], ["M9",  51.160, 156.000],
-    ["M9",  43.160, 144.000], ["M9",  43.160, 148.000], ["M9",  43.160, 152.000], ["M9",  43.160, 156.000],
-    ["M9",  51.160, 194.000], ["M9",  51.160, 198.000], ["M9",  51.160, 202.000], ["M9",  51.160, 206.000],
-    ["M9",  43.160, 194.000], ["M9",  43.160, 198.000], ["M9",  43.160, 202.000], ["M9",  43.160, 206.000],
-    ["M9",  51.160, 244.000], ["M9",  51.160, 248.000], ["M9",  51.160, 252.000], ["M9",  51.160, 256.000],
-    ["M9",  43.160, 244.000], ["M9",  43.160, 248.000], ["M9",  43.160, 252.000], ["M9",  43.160, 256.000],
-    ["M9",  51.160, 294.000], ["M9",  51.160, 298.000], ["M9",  51.160, 302.000], ["M9",  51.160, 306.000],
-    ["M9",  43.160, 294.000], ["M9",  43.160, 298.000], ["M9",  43.160, 302.000], ["M9",  43.160, 306.000],
-    ["M9", 107.160,  44.000], ["M9", 107.160,  48.000], ["M9", 107.160,  52.000], ["M9", 107.160,  56.000],
-    ["M9",  99.160,  44.000], ["M9",  99.160,  48.000], ["M9",  99.160,  52.000], ["M9",  99.160,  56.000],
-    ["M9", 107.160,  94.000], ["M9", 107.160,  98.000], ["M9", 107.160, 102.000], ["M9", 107.160, 106.000],
-    ["M9",  99.160,  94.000], ["M9",  99.160,  98.000], ["M9",  99.160, 102.000], ["M9",  99.160, 106.000],
-    ["M9", 107.160, 144.000], ["M9", 107.160, 148.000], ["M9", 107.160, 152.000], ["M9", 107.160, 156.000],
-    ["M9",  99.160, 144.000], ["M9",  99.160, 148.000], ["M9",  99.160, 152.000], ["M9",  99.160, 156.000],
-    ["M9", 107.160, 194.000], ["M9", 107.160, 198.000], ["M9", 107.160, 202.000], ["M9", 107.160, 206.000],
-    ["M9",  99.160, 194.000], ["M9",  99.160, 198.000], ["M9",  99.160, 202.000], ["M9",  99.160, 206.000],
-    ["M9", 107.160, 244.000], ["M9", 107.160, 248.000], ["M9", 107.160, 252.000], ["M9", 107.160, 256.000],
-    ["M9",  99.160, 244.000], ["M9",  99.160, 248.000], ["M9",  99.160, 252.000], ["M9",  99.160, 256.000],
-    ["M9", 107.160, 294.000], ["M9", 107.160, 298.000], ["M9", 107.160, 302.000], ["M9", 107.160, 306.000],
-    ["M9",  99.160, 294.000], ["M9",  99.160, 298.000], ["M9",  99.160, 302.000], ["M9",  99.160, 306.000],
-    ["M9", 155.160,  44.000], ["M9", 155.160,  48.000], ["M9", 155.160,  52.000], ["M9", 155.160,  56.000],
-    ["M9", 147.160,  44.000], ["M9", 147.160,  48.000], ["M9", 147.160,  52.000], ["M9", 147.160,  56.000],
-    ["M9", 155.160,  94.000], ["M9", 155.160,  98.000], ["M9", 155.160, 102.000], ["M9", 155.160, 106.000],
-    ["M9", 147.160,  94.000], ["M9", 147.160,  98.000], ["M9", 147.160, 102.000], ["M9", 147.160, 106.000],
-    ["M9", 155.160, 144.000], ["M9", 155.160, 148.000], ["M9", 155.160, 152.000], ["M9", 155.160, 156.000],
-    ["M9", 147.160, 144.000], ["M9", 147.160, 148.000], ["M9", 147.160, 152.000], ["M9", 147.160, 156.000],
-    ["M9", 155.160, 194.000], ["M9", 155.160, 198.000], ["M9", 155.160, 202.000], ["M9", 155.160, 206.000],
-    ["M9", 147.160, 194.000], ["M9", 147.160, 198.000], ["M9", 147.160, 202.000], ["M9", 147.160, 206.000],
-    ["M9", 155.160, 244.000], ["M9", 155.160, 248.000], ["M9", 155.160, 252.000], ["M9", 155.160, 256.000],
-    ["M9", 147.160, 244.000], ["M9", 147.160, 248.000], ["M9", 147.160, 252.000], ["M9", 147.160, 256.000],
-    ["M9", 155.160, 294.000], ["M9", 155.160, 298.000], ["M9", 155.160, 302.000], ["M9", 155.160, 306.000],
-    ["M9", 147.160, 294.000], ["M9", 147.160, 298.000], ["M9", 147.160, 302.000], ["M9", 147.160, 306.000],
+    ["M9",   51.160,   44.000], ["M9",   51.160,   48.000], ["M9",   51.160,   52.000], ["M9",   51.160,   56.000],
+    ["M9",   43.160,   44.000], ["M9",   43.160,   48.000], ["M9",   43.160,   52.000], ["M9",   43.160,   56.000],
+    ["M9",   51.160,   94.000], ["M9",   51.160,   98.000], ["M9",   51.160,  102.000], ["M9",   51.160,  106.000],
+    ["M9",   43.160,   94.000], ["M9",   43.160,   98.000], ["M9",   43.160,  102.000], ["M9",   43.160,  106.000],
+    ["M9",   51.160,  144.000], ["M9",   51.160,  148.000], ["M9",   51.160,  152.000], ["M9",   51.160,  156.000],
+    ["M9",   43.160,  144.000], ["M9",   43.160,  148.000], ["M9",   43.160,  152.000], ["M9",   43.160,  156.000],
+    ["M9",   51.160,  194.000], ["M9",   51.160,  198.000], ["M9",   51.160,  202.000], ["M9",   51.160,  206.000],
+    ["M9",   43.160,  194.000], ["M9",   43.160,  198.000], ["M9",   43.160,  202.000], ["M9",   43.160,  206.000],
+    ["M9",   51.160,  244.000], ["M9",   51.160,  248.000], ["M9",   51.160,  252.000], ["M9",   51.160,  256.000],
+    ["M9",   43.160,  244.000], ["M9",   43.160,  248.000], ["M9",   43.160,  252.000], ["M9",   43.160,  256.000],
+    ["M9",   51.160,  294.000], ["M9",   51.160,  298.000], ["M9",   51.160,  302.000], ["M9",   51.160,  306.000],
+    ["M9",   43.160,  294.000], ["M9",   43.160,  298.000], ["M9",   43.160,  302.000], ["M9",   43.160,  306.000],
+    ["M9",   51.160,  344.000], ["M9",   51.160,  348.000], ["M9",   51.160,  352.000], ["M9",   43.160,  344.000],
+    ["M9",   43.160,  348.000], ["M9",   43.160,  352.000], ["M9",  107.160,   44.000], ["M9",  107.160,   48.000],
+    ["M9",  107.160,   52.000], ["M9",  107.160,   56.000], ["M9",   99.160,   44.000], ["M9",   99.160,   48.000],
+    ["M9",   99.160,   52.000], ["M9",   99.160,   56.000], ["M9",  107.160,   94.000], ["M9",  107.160,   98.000],
+    ["M9",  107.160,  102.000], ["M9",  107.160,  106.000], ["M9",   99.160,   94.000], ["M9",   99.160,   98.000],
+    ["M9",   99.160,  102.000], ["M9",   99.160,  106.000], ["M9",  107.160,  144.000], ["M9",  107.160,  148.000],
+    ["M9",  107.160,  152.000], ["M9",  107.160,  156.000], ["M9",   99.160,  144.000], ["M9",   99.160,  148.000],
+    ["M9",   99.160,  152.000], ["M9",   99.160,  156.000], ["M9",  107.160,  194.000], ["M9",  107.160,  198.000],
+    ["M9",  107.160,  202.000], ["M9",  107.160,  206.000], ["M9",   99.160,  194.000], ["M9",   99.160,  198.000],
+    ["M9",   99.160,  202.000], ["M9",   99.160,  206.000], ["M9",  107.160,  244.000], ["M9",  107.160,  248.000],
+    ["M9",  107.160,  252.000], ["M9",  107.160,  256.000], ["M9",   99.160,  244.000], ["M9",   99.160,  248.000],
+    ["M9",   99.160,  252.000], ["M9",   99.160,  256.000], ["M9",  107.160,  294.000], ["M9",  107.160,  298.000],
+    ["M9",  107.160,  302.000], ["M9",  107.160,  306.000], ["M9",   99.160,  294.000], ["M9",   99.160,  298.000],
+    ["M9",   99.160,  302.000], ["M9",   99.160,  306.000], ["M9",  107.160,  344.000], ["M9",  107.160,  348.000],
+    ["M9",  107.160,  352.000], ["M9",   99.160,  344.000], ["M9",   99.160,  348.000], ["M9",   99.160,  352.000],
+    ["M9",  155.160,   44.000], ["M9",  155.160,   48.000], ["M9",  155.160,   52.000], ["M9",  155.160,   56.000],
+    ["M9",  147.160,   44.000], ["M9",  147.160,   48.000], ["M9",  147.160,   52.000], ["M9",  147.160,   56.000],
+    ["M9",  155.160,   94.000], ["M9",  155.160,   98.000], ["M9",  155.160,  102.000], ["M9",  155.160,  106.000],
+    ["M9",  147.160,   94.000], ["M9",  147.160,   98.000], ["M9",  147.160,  102.000], ["M9",  147.160,  106.000],
+    ["M9",  155.160,  144.000], ["M9",  155.160,  148.000], ["M9",  155.160,  152.000], ["M9",  155.160,  156.000],
+    ["M9",  147.160,  144.000], ["M9",  147.160,  148.000], ["M9",  147.160,  152.000], ["M9",  147.160,  156.000],
+    ["M9",  155.160,  194.000], ["M9",  155.160,  198.000], ["M9",  155.160,  202.000], ["M9",  155.160,  206.000],
+    ["M9",  147.160,  194.000], ["M9",  147.160,  198.000], ["M9",  147.160,  202.000], ["M9",  147.160,  206.000],
+    ["M9",  155.160,  244.000], ["M9",  155.160,  248.000], ["M9",  155.160,  252.000], ["M9",  155.160,  256.000],
+    ["M9",  147.160,  244.000], ["M9",  147.160,  248.000], ["M9",  147.160,  252.000], ["M9",  147.160,  256.000],
+    ["M9",  155.160,  294.000], ["M9",  155.160,  298.000], ["M9",  155.160,  302.000], ["M9",  155.160,  306.000],
+    ["M9",  147.160,  294.000], ["M9",  147.160,  298.000], ["M9",  147.160,  302.000], ["M9",  147.160,  306.000],
+    ["M9",  155.160,  344.000], ["M9",  155.160,  348.000], ["M9",  155.160,  352.000], ["M9",  147.160,  344.000],
+    ["M9",  147.160,  348.000], ["M9",  147.160,  352.000], ["M9",  195.160,   44.000], ["M9",  195.160,   48.000],
+    ["M9",  195.160,   52.000], ["M9",  195.160,   56.000], ["M9",  195.160,   94.000], ["M9",  195.160,   98.000],
+    ["M9",  195.160,  102.000], ["M9",  195.160,  106.000], ["M9",  195.160,  144.000], ["M9",  195.160,  148.000],
+    ["M9",  195.160,  152.000], ["M9",  195.160,  156.000], ["M9",  195.160,  194.000], ["M9",  195.160,  198.000],
+    ["M9",  195.160,  202.000], ["M9",  195.160,  206.000], ["M9",  195.160,  244.000], ["M9",  195.160,  248.000],
+    ["M9",  195.160,  252.000], ["M9",  195.160,  256.000], ["M9",  195.160,  294.000], ["M9",  195.160,  298.000],
+    ["M9",  195.160,  302.000], ["M9",  195.160,  306.000], ["M9",  195.160,  344.000], ["M9",  195.160,  348.000],
+    ["M9",  195.160,  352.000]
 ]
