@@ -172,7 +172,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/stream_gds.py
 
 gds: $(LAYOUT_DIR)/final.gds
 
-layout: gds picture
+layout: gds picture views
 
 # ---------------------------------------------------------------- sign-off
 # From a clean tree: every stage from synthesis to GDS, the sign-off command
@@ -226,3 +226,6 @@ ci:
 # the per-bank latency and slack note
 include scripts/checks.mk
 include tools/checks.mk
+
+# ---------------------------------------------------------------- hand-off views
+include scripts/views.mk
