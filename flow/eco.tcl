@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 set eco_hold_margin 10
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# A delay cell that the repair puts in front of an output port drives the
+# port's 10 fF shift-mode load, and the weakest ones passed the 320 ps slew
+# limit at SS. Slew and load are repaired again after the hold buffers.
+repair_design
 detailed_placement
 
 # A net whose pins changed or moved loses its wires, and the router draws

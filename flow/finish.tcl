@@ -60,3 +60,16 @@ write_spef $layout_dir/final.spef
 read_spef  $layout_dir/final.spef
 report_scenes final
 report_clock_skew
+
+# ---------------------------------------------------------------- electrical
+# Slew and load limits on the extracted wires, over both modes and corners
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+set checks [open $layout_dir/final_checks.rpt a]
+puts $checks [format "%-26s %s" slew_violations $slew_violations]
+puts $checks [format "%-26s %s" capacitance_violations $cap_violations]
+close $checks
+if {$slew_violations + $cap_violations > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "finish: $slew_violations slew and $cap_violations capacitance violations"
+}
