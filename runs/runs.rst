@@ -19,9 +19,12 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 04  c1035d8   full sign-off +46.2    0         +2.4   6 edges  0    14,971 um2    04_first_signoff.rst
 05  119cf92   full sign-off +23.6    0         +0.3   13 edges 0    15,139 um2    05_second_signoff.rst
 06  2f98f78   GDS, flow     +19.4    0         +4.3   31 edges 0                  05_second_signoff.rst
+07  e8bae97   sign-off stop +22.4    0         +10.3  36 edges 0    14,787 um2    07_leaf_order_signoff.rst
+08  1d39817   SIGNOFF PASS  +33.1    0         +5.6   36 edges 0    14,787 um2    07_leaf_order_signoff.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
-cell area in run 04; the macros add 17,157 um2. From run 04 on, WNS and hold
+cell area from run 04 on; the macros add 17,157 um2. From run 04 on, WNS and hold
 are the worst over both modes at SS and FF, extracted, and overflow is at
-global route.
+global route. Run 07 gives the flow's own extracted figures, since its
+sign-off run was stopped at the first failed check.
