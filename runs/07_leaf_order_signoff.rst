@@ -62,12 +62,13 @@ have been judged again on a new layout::
       fail slew/shift/SS: 40 pins over; worst hold21990/Y 0.3542 ns (at most 0.32),
       hold22000/Y 0.3463 ns (at most 0.32)
 
-The ECO had put the weakest delay cell in front of 41 output ports, where it
-drives the 10 fF load of the shift mode. The ECO now runs ``repair_design``
-after the hold buffers (41 cells resized, timing unchanged), and the final
-stage counts slew and load violations on the extracted wires over both modes
-and corners, and stops on any. On the run 07 layout that count read 41. The
-19 other checks that had been judged before the stop passed.
+The ECO had put its weakest delay cell (HB1xp67) in front of output ports
+such as ``gather_data[136]``, where it drives the 10 fF load of the shift
+mode. The ECO now runs ``repair_design`` after the hold buffers (41 cells
+resized, timing unchanged), and the final stage counts slew and load
+violations on the extracted wires over both modes and corners, and stops on
+any. On the run 07 layout that count read 41. The 19 other checks that had
+been judged before the stop passed.
 
 3 Run 08 (commit 1d39817)
 =========================
