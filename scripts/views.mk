@@ -64,10 +64,13 @@ $(VIEWS_DIR)/$(VIEW_NAME).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	cp $< $@
+# The constraints of each mode, written out with their port budgets resolved
+SDC_VIEW_INPUTS := flow/views_sdc.tcl $(SETTINGS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 
-$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: $(SDC_SHIFT)
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(SDC_FUNC) $(SDC_VIEW_INPUTS)
+	@mkdir -p $(VIEWS_RUN)
+	@MODE=func $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_RUN)/views_sdc_func.log 2>&1 || { tail -20 $(VIEWS_RUN)/views_sdc_func.log; exit 1; }
+
+$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: $(SDC_SHIFT) $(SDC_VIEW_INPUTS)
+	@mkdir -p $(VIEWS_RUN)
+	@MODE=shift $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_RUN)/views_sdc_shift.log 2>&1 || { tail -20 $(VIEWS_RUN)/views_sdc_shift.log; exit 1; }
