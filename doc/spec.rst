@@ -323,6 +323,26 @@ and, for beats 0 to 3, its convolution word are present. With a scatter holding
 eight banks, the gather takes the other eight, so at 16 banks a gather and an
 overlapping scatter both proceed at close to one beat per cycle.
 
+The issue stage holds one gather while its beats enter the window, and it
+takes the next STEP only in the cycle after the last beat of that gather has
+entered. Beat 0 can enter in the cycle of issue, so that it is first
+scheduled at edge 2. Beats 0 to 3 enter one per cycle, because each makes
+one access to the window banks in the cycle after it enters. From beat 3 on,
+two consecutive beats can enter in one cycle. Beat b always takes assembly
+slot b, and it enters only when that slot is free or is freed in the same
+cycle. Beats enter in order, so a beat that cannot enter holds back the
+later ones.
+
+Room in the window is counted after the reads of the cycle. A beat whose
+last word is read in a cycle leaves at the end of that cycle, and the
+entering beats take the places behind the beats that stay. An entering beat
+is first scheduled in the next cycle. A word scheduled at edge n is in its
+assembly slot after edge n+4, so its beat can load the east output register
+at edge n+5 at the earliest. A scatter beat taken from the port at edge k
+holds its eight banks for the reads scheduled at edge k+2. The convolution
+word of beats 0 to 3 arrives ahead of the state words and never delays a
+beat.
+
 5.3 Write path
 --------------
 

@@ -415,6 +415,7 @@ module becrux_psc_tb;
   int  snap_ready_percent = 100;
   bit  snap_hold = 1'b0;
   int  latency_min = SCATTER_LATENCY_MAX;
+  int  latency_plan [$];
   int  latency_max = SCATTER_LATENCY_MAX;
   bit  junk_when_idle = 1'b1;
   longint last_scatter_due = 0;
@@ -514,6 +515,7 @@ module becrux_psc_tb;
     int beat;
     int slot;
     int latency;
+    int scatter_latency;
     logic [511:0] expected_state;
     logic [255:0] expected_conv;
 
@@ -593,8 +595,11 @@ module becrux_psc_tb;
       item.generation = generation;
       withheld.push_back(item);
     end else begin
-      queue_scatter(cycle + latency_min + int'($urandom % (latency_max - latency_min + 1)) - 1, slot, beat,
-                    gather_new_page[512*beat +: 512], 1'b1);
+      if (latency_plan.size() > 0)
+        scatter_latency = latency_plan.pop_front();
+      else
+        scatter_latency = latency_min + int'($urandom % (latency_max - latency_min + 1));
+      queue_scatter(cycle + scatter_latency - 1, slot, beat, gather_new_page[512*beat +: 512], 1'b1);
     end
   endfunction
 
@@ -743,6 +748,226 @@ module becrux_psc_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Word scheduler reference
+  // ==========================================================================
+
+  // The reference runs one cycle behind the ports, because the issue of a
+  // STEP shows only as in_ready rising on the cycle after it. A scatter beat
+  // holds its banks two cycles after the port samples it. Restore writes are
+  // not modelled, so the check is enabled only in traffic without restores.
+  bit          schedule_check = 1'b0;
+  int          schedule_banks = 16;
+  longint      schedule_samples = 0;
+  int          schedule_beats = 0;
+  int          schedule_mismatches = 0;
+  logic [15:0] schedule_scatter [4];
+
+  bit          schedule_captured = 1'b0;
+  bit          schedule_capture_gather = 1'b0;
+  int          schedule_capture_page = 0;
+
+  int          window_count = 0;
+  int          window_page [4];
+  int          window_beat [4];
+  logic [7:0]  window_unread [4];
+  int          window_bank [4][8];
+
+  bit          generator_valid = 1'b0;
+  int          generator_page = 0;
+  int          generator_beat = 0;
+
+  bit          slot_held [8];
+  logic [7:0]  slot_present [8];
+  int          send_beat = 0;
+  logic [7:0]  read_grants [8][8];
+  bit          expect_valid = 1'b0;
+  int          expect_beat = 0;
+
+  function automatic logic [15:0] beat_banks(input int page, input int beat);
+    logic [15:0] banks;
+    banks = '0;
+    for (int l = 0; l < 8; l++)
+      banks[word_bank(page, 8 * beat + l, schedule_banks)] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic void schedule_reset();
+    window_count = 0;
+    generator_valid = 1'b0;
+    send_beat = 0;
+    expect_valid = 1'b0;
+    schedule_captured = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      slot_held[b] = 1'b0;
+      slot_present[b] = '0;
+      for (int c = 0; c < 8; c++)
+        read_grants[c][b] = '0;
+    end
+  endfunction
+
+  function automatic void schedule_enter(input int page, input int beat);
+    window_page[window_count] = page;
+    window_beat[window_count] = beat;
+    window_unread[window_count] = 8'hFF;
+    for (int l = 0; l < 8; l++)
+      window_bank[window_count][l] = word_bank(page, 8 * beat + l, schedule_banks);
+    window_count++;
+    slot_held[beat] = 1'b1;
+  endfunction
+
+  // One cycle of the scheduler, the assembly slots and the send decision
+  function automatic void schedule_cycle(input longint now, input bit issue, input int issue_page,
+                                         input logic [15:0] held);
+    bit          send;
+    bit          slot_free [8];
+    logic [15:0] banks_taken;
+    logic [7:0]  lanes_taken;
+    int          kept;
+    bit          source_valid;
+    int          source_page;
+    int          source_beat;
+    bit          pair_allowed;
+    bit          offer [2];
+    bit          taken [2];
+    int          next_beat;
+
+    // Send decision on the presence flags of this cycle
+    send = slot_held[send_beat] && slot_present[send_beat] == 8'hFF;
+    for (int b = 0; b < 8; b++)
+      slot_free[b] = !slot_held[b];
+    if (send)
+      slot_free[send_beat] = 1'b1;
+
+    // Oldest-first reads
+    for (int b = 0; b < 8; b++)
+      read_grants[now % 8][b] = '0;
+    banks_taken = held;
+    lanes_taken = '0;
+    for (int i = 0; i < window_count; i++)
+      for (int l = 0; l < 8; l++)
+        if (window_unread[i][l] && !lanes_taken[l] && !banks_taken[window_bank[i][l]]) begin
+          window_unread[i][l] = 1'b0;
+          lanes_taken[l] = 1'b1;
+          banks_taken[window_bank[i][l]] = 1'b1;
+          read_grants[now % 8][window_beat[i]][l] = 1'b1;
+        end
+
+    // Beats with nothing left to read leave the window
+    kept = 0;
+    for (int i = 0; i < window_count; i++)
+      if (window_unread[i] != '0) begin
+        window_page[kept] = window_page[i];
+        window_beat[kept] = window_beat[i];
+        window_unread[kept] = window_unread[i];
+        for (int l = 0; l < 8; l++)
+          window_bank[kept][l] = window_bank[i][l];
+        kept++;
+      end
+    window_count = kept;
+
+    // Entry, one beat a cycle up to beat 3 and then in pairs
+    source_valid = generator_valid || issue;
+    source_page = generator_valid ? generator_page : issue_page;
+    source_beat = generator_valid ? generator_beat : 0;
+    pair_allowed = generator_valid && generator_beat >= 3 && generator_beat != 7;
+    offer[0] = source_valid && slot_free[source_beat];
+    offer[1] = offer[0] && pair_allowed && slot_free[(source_beat + 1) % 8];
+    taken[0] = offer[0] && kept < 4;
+    taken[1] = offer[1] && kept < 3;
+
+    if (send) begin
+      slot_held[send_beat] = 1'b0;
+      slot_present[send_beat] = '0;
+    end
+    if (taken[0])
+      schedule_enter(source_page, source_beat);
+    if (taken[1])
+      schedule_enter(source_page, source_beat + 1);
+
+    if (issue && generator_valid) begin
+      schedule_mismatches++;
+      fail("scheduler reference: STEP issued while the previous gather was still entering");
+    end else if (issue) begin
+      generator_valid = 1'b1;
+      generator_page = issue_page;
+      generator_beat = int'(taken[0]);
+    end else if (generator_valid) begin
+      next_beat = generator_beat + int'(taken[0]) + int'(taken[1]);
+      generator_valid = next_beat < 8;
+      generator_beat = next_beat % 8;
+    end
+
+    // Words read four cycles ago are present from the next cycle
+    if (now >= 4)
+      for (int b = 0; b < 8; b++)
+        slot_present[b] = slot_present[b] | read_grants[(now - 4) % 8][b];
+
+    expect_valid = send;
+    expect_beat = send_beat;
+    if (send)
+      send_beat = (send_beat + 1) % 8;
+  endfunction
+
+  function automatic void schedule_reference();
+    bit issue;
+    int issue_page;
+    logic [15:0] scatter_now;
+
+    scatter_now = '0;
+    if (scatter_valid === 1'b1 && int'(scatter_slot) < valid_slots)
+      scatter_now = beat_banks(int'(scatter_slot), int'(scatter_beat));
+
+    if (schedule_check) begin
+      // A STEP was issued in the previous cycle if in_ready has risen
+      issue = 1'b0;
+      issue_page = 0;
+      if (schedule_captured && in_ready === 1'b1) begin
+        issue = schedule_capture_gather;
+        issue_page = schedule_capture_page;
+        schedule_captured = 1'b0;
+      end
+      if (in_valid && in_ready === 1'b1) begin
+        schedule_captured = 1'b1;
+        schedule_capture_page = int'(in_desc[7:2]);
+        schedule_capture_gather = in_desc[1:0] == OP_STEP && int'(in_desc[7:2]) < valid_slots &&
+                                  model_active[int'(in_desc[7:2])];
+      end
+
+      schedule_cycle(schedule_samples - 1, issue, issue_page,
+                     schedule_samples >= 3 ? schedule_scatter[(schedule_samples - 3) % 4] : '0);
+
+      // Output of the cycle just ended against the send decision before it
+      if (expect_valid !== (gather_valid === 1'b1) || (expect_valid && int'(gather_beat) != expect_beat)) begin
+        schedule_mismatches++;
+        if (expect_valid)
+          fail($sformatf("scheduler reference: gather beat %0d due this cycle, %s", expect_beat,
+                         gather_valid === 1'b1 ? $sformatf("beat %0d sent", gather_beat) : "none sent"));
+        else
+          fail($sformatf("scheduler reference: gather beat %0d sent, none due this cycle", gather_beat));
+      end
+      if (expect_valid)
+        schedule_beats++;
+    end
+    schedule_scatter[schedule_samples % 4] = scatter_now;
+    schedule_samples++;
+  endfunction
+
+  // Enabled only with the block idle, so that the reference starts empty
+  task automatic schedule_start();
+    @(negedge clk);
+    schedule_reset();
+    schedule_check = 1'b1;
+  endtask
+
+  task automatic schedule_stop(input string run);
+    schedule_check = 1'b0;
+    note($sformatf("%s: scheduler reference, %0d beats predicted, %0d mismatches", run, schedule_beats,
+                   schedule_mismatches));
+    if (schedule_beats == 0)
+      fail("scheduler reference checked no beat");
+  endtask
+
   always @(posedge clk) begin
     if (!rst_n) begin
       if (reset_low_edges == 0) begin
@@ -767,6 +992,7 @@ module becrux_psc_tb;
     drive_west();
     monitor_snapshot();
     drive_restore();
+    schedule_reference();
   end
 
   // ==========================================================================
@@ -1045,6 +1271,63 @@ module becrux_psc_tb;
   endfunction
 
   // ==========================================================================
+  // Scheduler bursts
+  // ==========================================================================
+
+  // Short bursts of STEPs on random pages, with the scatter latency range
+  // drawn per burst, so that scatter beats hold banks under later gathers
+  task automatic contention_bursts(input int bursts);
+    for (int e = 0; e < bursts; e++) begin
+      int pages [6];
+      int steps;
+      for (int i = 0; i < 6; i++) begin
+        bit again;
+        do begin
+          pages[i] = int'($urandom % valid_slots);
+          again = 1'b0;
+          for (int j = 0; j < i; j++)
+            again |= pages[j] == pages[i];
+        end while (again);
+      end
+      steps = 3 + int'($urandom % 4);
+      latency_min = 8;
+      case ($urandom % 5)
+        0: latency_max = 8;
+        1: latency_max = 11;
+        2: latency_max = 17;
+        3: latency_max = 27;
+        default: latency_max = SCATTER_LATENCY_MAX;
+      endcase
+      for (int i = 0; i < steps; i++)
+        send(OP_STEP, pages[i]);
+      wait_idle(5000);
+    end
+  endtask
+
+  // Five gathers from idle, with the scatter latency of every beat fixed.
+  // At 16 banks the beats at window positions 3 and 1 move to 2 and 0, and
+  // in the next cycle the older one reads lane 2 beside the younger one's
+  // lane 3. Random bursts seldom reach this case.
+  localparam int REPLAY_PAGES [5] = '{60, 6, 55, 23, 1};
+  localparam int REPLAY_LATENCY [40] = '{
+    9, 9, 8, 9, 10, 9, 8, 8,
+    10, 8, 11, 10, 10, 11, 10, 11,
+    8, 9, 11, 11, 9, 9, 11, 9,
+    11, 11, 10, 8, 9, 10, 11, 9,
+    11, 9, 10, 9, 9, 8, 8, 8};
+
+  task automatic window_replay();
+    for (int i = 0; i < 40; i++)
+      latency_plan.push_back(REPLAY_LATENCY[i]);
+    for (int g = 0; g < 5; g++)
+      send(OP_STEP, REPLAY_PAGES[g]);
+    wait_idle(5000);
+    if (latency_plan.size() != 0)
+      fail("window replay left planned scatter latencies unused");
+    latency_plan.delete();
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -1058,6 +1341,7 @@ module becrux_psc_tb;
       banks = 16;
     end
     valid_slots = 4 * banks;
+    schedule_banks = banks;
     if (int'(params[15:8]) != valid_slots)
       fail($sformatf("PARAMS slot count %0d with %0d banks", params[15:8], banks));
   endtask
@@ -1087,6 +1371,7 @@ module becrux_psc_tb;
     wait_idle(20000);
 
     gather_launch.delete();
+    schedule_start();
     for (int s = 0; s < valid_slots; s++)
       launch_request(s, steps);
     wait_idle(200000);
@@ -1101,6 +1386,12 @@ module becrux_psc_tb;
     note($sformatf("workload: datapath latency %0d cycles", workload_latency));
     $display("FIGURE gather_interval %0.3f", interval);
     $display("FIGURE state_banks %0d", banks);
+
+    // Scheduler timing under bursts, and the directed window case
+    if (banks == 16)
+      window_replay();
+    contention_bursts(200);
+    schedule_stop("workload");
     check_counters();
     check_flags();
   endtask
@@ -1121,6 +1412,7 @@ module becrux_psc_tb;
 
     // Every request reaches its boundary in the same round
     gather_launch.delete();
+    schedule_start();
     start_requests(0, valid_slots, 66);
     wait_idle(200000);
     interval = interval_over(valid_slots, 65 * valid_slots);
@@ -1146,6 +1438,7 @@ module becrux_psc_tb;
     snap_hold = 1'b0;
     snap_ready_percent = 60;
     wait_idle(60000);
+    schedule_stop("aligned");
     snap_ready_percent = 100;
     check_counters();
     check_flags();
@@ -1168,6 +1461,7 @@ module becrux_psc_tb;
       worst[b] = -1;
 
     // Fresh slots first, then slots holding state
+    schedule_start();
     for (int pass = 0; pass < 2; pass++) begin
       for (int s = 0; s < valid_slots; s++) begin
         if (pass == 0) begin
@@ -1187,6 +1481,7 @@ module becrux_psc_tb;
       end
     end
 
+    schedule_stop("latency");
     for (int b = 0; b < banks; b++)
       if (worst[b] >= 0)
         note($sformatf("first word on bank %0d: latency %0d", b, worst[b]));

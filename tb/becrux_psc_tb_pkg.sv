@@ -85,6 +85,13 @@ package becrux_psc_tb_pkg;
     return page;
   endfunction
 
+  // Bank of word w of page p, striped with rotation
+  function automatic int word_bank(input int page, input int word, input int banks);
+    int global_word;
+    global_word = 64 * page + word;
+    return (global_word + global_word / banks) % banks;
+  endfunction
+
   // ==========================================================================
   // Block compression
   // ==========================================================================
