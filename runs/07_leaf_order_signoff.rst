@@ -125,18 +125,23 @@ current.
 4 Surviving mutants
 ===================
 
-The same four mutants survived, and the bars pass without them. None was
-caught by a better test in this round.
+The same four mutants survived in run 08, and the bars passed without them.
+One of them is caught since then.
 
 - ``gather_scheduler.sv:261`` inverts one bit of the clash matrix when a
-  pair of beats moves down the window. Set, the bit would let two words share
-  a bank, but by the page map it can only be set for consecutive gathers whose
-  pages are equal or differ by 2 (mod 4) with a beat between them already
-  gone, and a probe over about 70,000 random episodes and a scatter-latency
-  sweep from 8 to 48 never set it. Clear, the inversion adds a false clash
-  that delays one lane's read by a cycle (about 10 times in 1,000 episodes),
-  and no data changes. Catching it needs a cycle-exact reference of the word
-  scheduler in the testbench, which has not been written.
+  pair of beats moves down the window. In practice it only adds a false
+  clash, between the younger beat's lane 3 and the older beat's lane 2,
+  which delays that read by a cycle, so a beat leaves the east port one
+  cycle late with the right data. The testbench now models the word
+  scheduler from its ports and checks the send cycle of every beat, and a
+  directed replay of five STEPs with set scatter latencies reaches the case.
+  Random bursts reach it about once in 1,000 to 1,500. The sign-off mutant
+  group on commit bfdb6db then read::
+
+      PASS  mutants  2 of 2 items passed, 500 s
+        96.667 % (at least 85), 29 of 30 caught
+        90 % (at least 70), 18 of 20 caught
+
 - ``read_crossbar.sv:132`` changes only the first edge after a core reset,
   where it marks lane 0 of assembly slot 0 present with a stale word. Beat 0
   of the first gather after the reset overwrites all eight words on one edge

@@ -46,7 +46,7 @@ estimates. The table gives each target against the figure of run 08.
 | Static IR drop per rail | <= 3% | 2.59% (VSS) and 1.87% (VDD) at 224.7 mW (estimate) | sign-off `ir`; own check 1.90% and 2.18% |
 | DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught in run 08; 96.7%, 90.0% with the scheduler reference (commit bfdb6db) | sign-off `mutants` |
 | Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 92,063 placed | sign-off `size`, `make vt-mix` |
 | Starting utilization | 46% | frozen outline sized for 46%, 47.6% placed | `make utilization` |
 
@@ -63,13 +63,14 @@ outline was frozen with it at a core of 193.536 x 348.84 um and a die of
 
 Open items and known weaknesses:
 
-- Four mutants survive within the bars (runs/07_leaf_order_signoff.rst). Three
-  were shown to change no port value (`read_crossbar.sv:132`,
-  `snapshot_staging.sv:124`, and `snapshot_staging.sv:268`, which delays
-  drain words by a cycle where the specification fixes no drain timing). The
-  fourth (`gather_scheduler.sv:261`) only delays one lane's read by a cycle.
-  Catching it needs a cycle-exact reference of the word scheduler in the
-  testbench, which has not been written.
+- Three mutants survive within the bars, each argued in
+  runs/07_leaf_order_signoff.rst: `read_crossbar.sv:132` and
+  `snapshot_staging.sv:124` change no port value, and
+  `snapshot_staging.sv:268` delays drain words by a cycle where the
+  specification fixes no drain timing. The fourth survivor of run 08,
+  `gather_scheduler.sv:261`, is now caught by the testbench's reference of
+  the word scheduler. The scheduler reference is off in runs that write
+  restores, which it does not model.
 - Hold at FF has 5.6 ps of margin in sign-off, on input paths from the
   scatter port. The flow's own extracted figure is +10.3 ps.
 - Global routing ends with 36 gcell edges over the adjusted capacity, each
