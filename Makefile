@@ -87,7 +87,7 @@ ir-compare: $(LAYOUT_DIR)/ir_routed.rpt
 
 # ---------------------------------------------------------------- placement
 $(HASH_DIR)/place_global.inputs: flow/place_global.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/pdn.odb
-$(HASH_DIR)/scan_stitch.inputs:  flow/scan_stitch.tcl  $(SETTINGS) $(LAYOUT_DIR)/place_global.odb
+$(HASH_DIR)/scan_stitch.inputs:  flow/scan_stitch.tcl  flow/scan_procs.tcl $(SETTINGS) $(LAYOUT_DIR)/place_global.odb
 $(HASH_DIR)/place_detail.inputs: flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/scan_stitch.odb
 
 # Slow-corner timing of a checkpoint, one session a mode
@@ -127,9 +127,9 @@ place-checks: $(LAYOUT_DIR)/place_detail_func_checks.rpt $(LAYOUT_DIR)/place_det
 # at the slow and fast corners through flow/scenes.tcl.
 SCENES := flow/scenes.tcl
 
-$(HASH_DIR)/cts.inputs:    flow/cts.tcl flow/scan_order.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
-$(HASH_DIR)/route.inputs:  flow/route.tcl  $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/cts.odb
-$(HASH_DIR)/eco.inputs:    flow/eco.tcl    $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/route.odb
+$(HASH_DIR)/cts.inputs:    flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/place_detail.odb
+$(HASH_DIR)/route.inputs:  flow/route.tcl  flow/detailed_route.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/cts.odb
+$(HASH_DIR)/eco.inputs:    flow/eco.tcl    flow/detailed_route.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/route.odb
 $(HASH_DIR)/finish.inputs: flow/finish.tcl $(SETTINGS) $(SCENES) $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_DIR)/eco.odb
 
 $(LAYOUT_DIR)/final.odb: $(HASH_DIR)/finish.inputs

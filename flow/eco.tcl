@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_db $layout_dir/route.odb
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] detailed_route.tcl]
 set ::clock_tree_built 1
 read_modes_again
 
@@ -80,18 +81,7 @@ foreach net [dict values $touched] {
 puts "eco: [llength $moved] cells placed or moved, [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route \
-    -output_drc $layout_dir/eco_drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -verbose 1
-
-set violations 0
-if {[file exists $layout_dir/eco_drc.rpt]} {
-    set report [open $layout_dir/eco_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-}
+set violations [route_details $layout_dir/eco_drc.rpt]
 puts "eco: $violations violations after detailed routing"
 
 # ---------------------------------------------------------------- checkpoint

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_db $layout_dir/cts.odb
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] detailed_route.tcl]
 set ::clock_tree_built 1
 read_modes_again
 
@@ -76,18 +77,7 @@ if {$antennas > 0} {
 }
 
 # ---------------------------------------------------------------- detailed route
-detailed_route \
-    -output_drc $layout_dir/route_drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -verbose 1
-
-set violations 0
-if {[file exists $layout_dir/route_drc.rpt]} {
-    set report [open $layout_dir/route_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-}
+set violations [route_details $layout_dir/route_drc.rpt]
 puts "route: $violations violations after detailed routing"
 
 # ---------------------------------------------------------------- checkpoint

@@ -8,47 +8,9 @@
 # can, since a hop between leaves sees their skew and takes hold buffers.
 # The chain of the shift clock is left alone.
 
+source [file join [file dirname [info script]] scan_procs.tcl]
+
 set block [ord::get_db_block]
-
-proc is_scan_flop {inst} {
-    global scan_pattern
-    return [regexp $scan_pattern [[$inst getMaster] getName]]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc input_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc source_of {net} {
-    set bterms [$net getBTerms]
-    if {$bterms ne {}} { return [lindex $bterms 0] }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    if {[is_repeater $inst]} { return [source_of [[input_of $inst] getNet]] }
-    return $inst
-}
 
 proc loads_of {net} {
     set loads {}
@@ -307,21 +269,6 @@ foreach stripe $stripes {
 # ---------------------------------------------------------------- chains
 # The path is cut into chains of equal length between units, so a first
 # stage and its second stay together.
-proc fix_tail {chain} {
-    global first second
-    set last [lindex $chain end]
-    if {[info exists first($last)] && ![info exists second($last)]} {
-        for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-            set candidate [lindex $chain $index]
-            if {![info exists first($candidate)] && ![info exists second($candidate)]} {
-                set chain [lreplace $chain $index $index]
-                lappend chain $candidate
-                break
-            }
-        }
-    }
-    return $chain
-}
 
 set chains {}
 set chain {}

@@ -7,32 +7,10 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_db $layout_dir/place_global.odb
 
+source [file join [file dirname [info script]] scan_procs.tcl]
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-proc is_scan_flop {inst} {
-    global scan_pattern
-    return [regexp $scan_pattern [[$inst getMaster] getName]]
-}
-
-# Single-input cells that a signal passes unchanged in timing terms.
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc input_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
 
 # ---------------------------------------------------------------- clock domains
 # Each flop's clock is traced back through repeaters and clock gates to a
@@ -73,15 +51,6 @@ foreach inst [$block getInsts] {
 # its own clock, that flop is its second stage, and the two stay together in
 # the chain so that the first stage drives nothing new. No chain ends on a
 # first stage.
-proc source_of {net} {
-    set bterms [$net getBTerms]
-    if {$bterms ne {}} { return [lindex $bterms 0] }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    if {[is_repeater $inst]} { return [source_of [[input_of $inst] getNet]] }
-    return $inst
-}
 
 proc sinks_of {net} {
     set sinks {}
@@ -154,22 +123,6 @@ proc order_stripe {units} {
     set flat {}
     foreach unit [concat $up $down] { lappend flat {*}[lindex $unit 2] }
     return $flat
-}
-
-proc fix_tail {chain} {
-    global first second
-    set last [lindex $chain end]
-    if {[info exists first($last)] && ![info exists second($last)]} {
-        for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-            set candidate [lindex $chain $index]
-            if {![info exists first($candidate)] && ![info exists second($candidate)]} {
-                set chain [lreplace $chain $index $index]
-                lappend chain $candidate
-                break
-            }
-        }
-    }
-    return $chain
 }
 
 # ---------------------------------------------------------------- chains

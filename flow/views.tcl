@@ -46,19 +46,8 @@ read_spef $layout_dir/final.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 1
 
-# ---------------------------------------------------------------- abstract and netlist
-# Both are the same at every corner, so the slow session alone writes them.
-# Taps, fill and decaps carry no logic and stay out of the netlist.
+# ---------------------------------------------------------------- abstract
+# The abstract is the same at every corner, so the slow session alone writes it.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-
-    set physical_only {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-                lappend physical_only [$master getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $physical_only $views_dir/$top.v
 }

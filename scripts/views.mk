@@ -49,13 +49,17 @@ define view_session
 	@CORNER=$(1) $(PNR_RUN) flow/views.tcl > $(VIEWS_RUN)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_RUN)/views_$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(VIEW_NAME)_SS.lib $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(VIEW_NAME)_SS.lib $(VIEWS_DIR)/$(VIEW_NAME).lef &: $(VIEW_INPUTS)
 	$(call view_session,SS)
 
 $(VIEWS_DIR)/$(VIEW_NAME)_FF.lib: $(VIEW_INPUTS)
 	$(call view_session,FF)
 
 # ---------------------------------------------------------------- copies
+$(VIEWS_DIR)/$(VIEW_NAME).v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(VIEWS_DIR)/$(VIEW_NAME).spef: $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@

@@ -82,7 +82,7 @@ Open items and known weaknesses:
   input activity of 0.2 (175 mW in all), not the bench's workload, so it
   agrees with sign-off on the grid rather than on every current.
 - The project's constraints take their port budgets from the sign-off
-  command's SDC helper (`/opt/signoff/sdc.tcl`). The hand-off SDC files are
+  command's SDC procedures (`/opt/signoff/sdc.tcl`). The hand-off SDC files are
   written out resolved from them, and read back they gave the same worst
   setup and hold slack (+22.4 ps and +24.1 ps at SS) as the constraints
   themselves.
