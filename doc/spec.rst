@@ -386,8 +386,8 @@ placement, with ``scan_en``, ``scan_in[31:0]`` and ``scan_out[31:0]`` declared
 in the RTL (``scan_out`` is tied low until the chains are stitched). Once the
 clock tree is built, the ``clk`` chains are cut anew by clock leaf, so that a
 hop joins two registers of one leaf wherever it can. A hop between leaves
-sees their skew and needs hold buffers, and ordering by leaf cut these from
-about 13,300 to 7,600. No chain ends on the first stage of a synchronizer. Clock gates are ASAP7 ICG cells
+sees their skew and needs hold buffers, and ordering by leaf cut the hops
+between leaves from 11,806 to 884 of 21,166. No chain ends on the first stage of a synchronizer. Clock gates are ASAP7 ICG cells
 behind a wrapper, with their test enable on ``scan_en``. Every register group
 with an enable is gated (tap pipeline, assembly slots, bank registers,
 compressor, slot entries). SRAMs, clock gates and synchronizers sit behind

@@ -9,8 +9,8 @@ Runs 07 and 08: leaf-ordered scan chains and the first passing sign-off
 1 Changes
 =========
 
-Run 05 held hold at FF to +0.3 ps, and 13,276 of the routed cells were hold
-buffers. About 7,400 of the pins that these buffers drove were SI pins of
+Run 05 read hold at FF at +0.3 ps, and the layout after it (commit 2f98f78)
+held 13,276 hold buffers. About 7,400 of the pins that these buffers drove were SI pins of
 scan hops between two clock leaves, which see the skew between the leaves.
 Three changes followed.
 
@@ -44,12 +44,15 @@ Hold, FF                       +4.3 ps          +10.3 ps
 Shift setup, SS                +277.5 ps        +275.8 ps
 Global route over capacity     29 edges         36 edges
 Router violations              0                0
-Routed wire                    1.243 m          1.286 m
 ============================== ================ ==================
 
-The chains now run longer between flops of one leaf that lie apart, so the
-wire grew by 3% and global routing ends with 36 gcell edges over the adjusted
-capacity, each with free tracks. Detailed routing leaves no violation.
+A trial of the chain order alone, at the old hold margins and four threads
+(not kept), left 5,448 hold buffers, so the larger margins account for
+about 2,100 of those in the table. The chains now run longer between flops
+of one leaf that lie apart. Sign-off's routed wire length grew from 1.243 m
+in run 05 to 1.286 m in run 08, and global routing ends with 36 gcell edges
+over the adjusted capacity, each with free tracks. Detailed routing leaves
+no violation.
 
 2 Run 07 (commit e8bae97)
 =========================
@@ -91,6 +94,11 @@ and every own check passed::
     VSS      189    1.895       2.593  0.698   0.778  pass
     IR COMPARE PASS
     bank_note: 16 banks, latency 7 cycles, interval 8.471, worst slack 96.8 ps
+
+Commit 056a9e8 later moved shared procedures of the scan and routing
+stages into files of their own. Rebuilt from placement, its final DEF is
+byte-identical to the one signed off here (sha256 e9094472...), so the
+figures stand for it.
 
 The main figures follow. Timing, power and IR rest on the abstract SRAM views
 (typical-only Liberty, 5 mW a macro) and are estimates.

@@ -53,8 +53,9 @@ estimates. The table gives each target against the figure of run 08.
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
 flip-flops (21,256). The design was neither padded nor cut, and the
 specification's planned size was corrected. The `clk` scan chains are cut
-anew by clock leaf once the tree is built, which brought the hold buffers
-of the final database from 13,276 down to 7,558.
+anew by clock leaf once the tree is built. With that, a larger hold margin
+at routing and the hold ECO, the final database holds 7,558 hold buffers,
+against 13,276 at commit 2f98f78 (runs/07_leaf_order_signoff.rst).
 
 RTL freeze is declared at commit 12006e6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
