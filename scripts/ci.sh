@@ -41,12 +41,16 @@ signoff_step() {
 step "reference model tests" python3 -m pytest -q model/tests
 
 # ---------------------------------------------------------------- function
-step "sign-off lock, design, bench, coverage, mutants and goals" \
-    signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants,goals
 step "slot range at 12 banks" make --no-print-directory -f tools/bench.mk bench-range12
 
 # ---------------------------------------------------------------- flow
 step "synthesis to detailed placement" make --no-print-directory place
+# The goals mix bench figures with the die area, which the placement check
+# measures; both are judged in one run, on the detailed placement.
+step "sign-off lock, design, bench, coverage, mutants, placement and goals" \
+    signoff_step build/ci/signoff_function \
+    --only lock,design,bench,coverage,mutants,placement,goals \
+    -D layout_stage=place_detail
 step "placement checks" make --no-print-directory place-checks
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "feed points of the sign-off configuration" make --no-print-directory ir-sources

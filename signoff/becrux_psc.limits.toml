@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling, twice the planned size
+cells = 100000                 # twice the planned 50,000; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0
@@ -110,3 +110,7 @@ max = 9.0
 [[goal]]
 figure = "bench_max_gather_latency"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 71100                    # outline frozen with the RTL: die 201.096 x 353.16 um

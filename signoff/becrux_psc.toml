@@ -6,9 +6,15 @@
 include = "signoff/becrux_psc.limits.toml"
 design  = "design.json"
 
+# The stage whose layout is judged. CI judges the placement checks and the
+# die-area goal on the detailed placement (-D layout_stage=place_detail);
+# a whole run reads the final layout.
+[vars]
+layout_stage = "final"
+
 [files]
 synth = "build/synth/becrux_psc.v"
-def   = "build/layout/final.def"
+def   = "build/layout/$layout_stage.def"
 gds   = "build/layout/final.gds"
 
 # ---------------------------------------------------------------- modes

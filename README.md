@@ -47,7 +47,8 @@ estimates. The table gives each target against the figure of run 08.
 | DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught in run 08; 96.7%, 90.0% with the scheduler reference (commit bfdb6db) | sign-off `mutants` |
-| Cell count | planned about 50,000, limit 100,000 | 69,895 after synthesis, 92,063 placed | sign-off `size`, `make vt-mix` |
+| Cell count | planned about 50,000; setting 100,000, and the size check holds the synthesised netlist to 1.5 times that, 150,000 cells | 69,895 after synthesis, 92,063 placed | sign-off `size`, `make vt-mix` |
+| Die area | at most 71,100 um2, the frozen outline | 71,019 um2 (201.096 x 353.16 um) | sign-off `placement`, goal |
 | Starting utilization | 46% | frozen outline sized for 46%, 47.6% placed | `make utilization` |
 
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
@@ -94,10 +95,12 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, sign-off's lock, design, bench,
-coverage, mutant and goal checks (the sustained interval and latency goals
-of the limits), a slot-range test at 12 banks, the flow from synthesis to
-detailed placement with its constraint, macro and supply checks, the
+It runs the reference model's tests, a slot-range test at 12 banks, the flow
+from synthesis to detailed placement with its constraint, macro and supply
+checks, sign-off's lock, design, bench, coverage, mutant, placement and goal
+checks in one run on the detailed placement (the goals are the sustained
+interval and latency from the bench and the die area from the placement
+check), the
 floorplan and scan target check, a comparison of the sign-off configuration's
 feed points with the planned bumps, equivalence of the placed netlist with
 the RTL, the Vt mix, a scan shift through every chain, a four-state reset
