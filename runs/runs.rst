@@ -21,10 +21,12 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 06  2f98f78   GDS, flow     +19.4    0         +4.3   31 edges 0                  05_second_signoff.rst
 07  e8bae97   sign-off stop +22.4    0         +10.3  36 edges 0    14,787 um2    07_leaf_order_signoff.rst
 08  1d39817   SIGNOFF PASS  +33.1    0         +5.6   36 edges 0    14,787 um2    07_leaf_order_signoff.rst
+09  1d39817   class reading +22.4    0         +10.3  36 edges 0    14,787 um2    09_path_classes.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
 cell area from run 04 on; the macros add 17,157 um2. From run 04 on, WNS and hold
 are the worst over both modes at SS and FF, extracted, and overflow is at
 global route. Run 07 gives the flow's own extracted figures, since its
-sign-off run was stopped at the first failed check.
+sign-off run was stopped at the first failed check. Run 09 builds nothing: it
+reads run 08's final database by class of path, with the flow's own timer.
