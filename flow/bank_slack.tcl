@@ -1,57 +1,115 @@
 # ============================================================================
 # bank_slack.tcl
-# Slow-corner slack of each state bank's read path
+# Extracted slack of each state bank's read path
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place_detail"}]
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$layout_dir/${stage}_bank_slack.rpt"}]
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$layout_dir/${stage}_bank_slack_$corner.rpt"}]
+set spef   $layout_dir/$stage.spef
 
+# ---------------------------------------------------------------- corner
+# Setup is judged at the slow corner and hold at the fast one. One corner
+# is loaded a session, so that no cell can take its delay from the other.
+switch -- $corner {
+    ss      { set libs $slow_libs; set delay max; set check setup }
+    ff      { set libs $fast_libs; set delay min; set check hold }
+    default { error "bank_slack: CORNER must be ss or ff, not $corner" }
+}
+if {![file exists $spef]} { error "bank_slack: no extracted parasitics $spef for $stage" }
+
+# ---------------------------------------------------------------- design
+# The SPEF goes in ahead of the constraints, so that the port budgets take
+# their reference arrival from the extracted clock tree.
 read_db $layout_dir/$stage.odb
-foreach lib $slow_libs { read_liberty $lib }
-read_sdc $sdc_func
+foreach lib $libs { read_liberty $lib }
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# ---------------------------------------------------------------- checks
+# Drivers without parasitics pass only where they drive nothing, such as
+# the unused carry outputs of adders.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "bank_slack: no annotation count in: $annotation"
+}
+if {$partial > 0} { error "bank_slack: $partial drivers are partly annotated" }
+
+set block [ord::get_db_block]
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq {} || [string match Found* $name]} continue
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "bank_slack: no instance for unannotated driver $name" }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "bank_slack: driver $name has loads but no parasitics"
+    }
+}
+
+foreach clock [get_clocks *] {
+    if {![get_property $clock is_propagated]} {
+        error "bank_slack: clock [get_name $clock] is ideal"
+    }
+}
 
 # ---------------------------------------------------------------- procedures
 proc worst {from to} {
-    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+    set paths [find_timing_paths -from $from -to $to -path_delay $::delay -group_path_count 1 -sort_by_slack]
     if {$paths eq {}} { return "" }
-    return [format "%.1f" [get_property [lindex $paths 0] slack]]
+    set slacks {}
+    foreach path $paths { lappend slacks [get_property $path slack] }
+    return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
 }
 
 proc endpoint_cells {from to} {
-    set cells {}
+    set cells [dict create]
     foreach path [find_timing_paths -from $from -to $to -path_delay max -group_path_count 4096 -endpoint_path_count 1] {
-        lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        dict set cells [get_full_name $cell] $cell
     }
-    return [get_cells [lsort -unique $cells]]
+    return [dict values $cells]
 }
 
 # ---------------------------------------------------------------- common stages
 # Every bank's word passes the same assembly slots and gather output
 # registers, so these two stages are timed once.
-set column_cells   [get_cells {u_read_crossbar.g_lane*.*_word*}]
-set slot_cells     [get_cells {u_assembly_buffer.g_beat*.g_lane*.word*}]
-set output_cells   [get_cells {u_assembly_buffer.gather_data*}]
-set gather_ports   [get_ports {gather_data* gather_valid gather_beat* gather_desc* gather_step*}]
-set slot_slack     [worst $slot_cells $output_cells]
-set port_slack     [worst $output_cells $gather_ports]
+set column_cells [get_cells {u_read_crossbar.g_lane*.*_word*}]
+set slot_cells   [get_cells {u_assembly_buffer.g_beat*.g_lane*.word*}]
+set output_cells [get_cells {u_assembly_buffer.gather_data*}]
+set gather_ports [get_ports {gather_data* gather_valid gather_beat* gather_desc* gather_step*}]
+foreach group {column_cells slot_cells output_cells gather_ports} {
+    if {[llength [set $group]] == 0} { error "bank_slack: $group matches nothing" }
+}
+set slot_slack   [worst $slot_cells $output_cells]
+set port_slack   [worst $output_cells $gather_ports]
 
 # ---------------------------------------------------------------- banks
 # The word is registered beside the bank and again in the column mux, so
-# the path is timed stage by stage: macro output to the bank port register,
-# that register to the column register, and the column to the assembly slot.
-set out [open $report w]
+# the path is timed stage by stage: macro to the bank port register, that
+# register to the column register, and the column to the assembly slot.
+set out [open $report.part w]
+puts $out [format "%-12s %s" stage $stage]
+puts $out [format "%-12s %s" corner [string toupper $corner]]
+puts $out [format "%-12s %s" check $check]
+puts $out [format "%-12s %s" parasitics $spef]
+puts $out [format "%-12s %s" clocks propagated]
+puts $out [format "%-12s %s" unannotated "$unannotated drivers without a load"]
 puts $out [format "%-5s %10s %10s %10s %10s %10s %10s" bank macro column centre slot port worst]
+
 set bank 0
 while {[set macro [get_cells -quiet "g_bank\\\[$bank\\\].u_state_bank.u_macro"]] ne {}} {
-    set read_pins  [get_pins -of_objects $macro -filter "direction == output"]
     set port_cells [get_cells "g_bank\\\[$bank\\\].u_bank_port.read_data*"]
+    if {$port_cells eq {}} { error "bank_slack: bank $bank has no port register" }
     set columns    [endpoint_cells $port_cells $column_cells]
 
-    set macro_slack  [worst $read_pins $port_cells]
+    set macro_slack  [worst $macro $port_cells]
     set column_slack [worst $port_cells $column_cells]
     set centre_slack [expr {$columns eq {} ? "" : [worst $columns $slot_cells]}]
     set stages [list $macro_slack $column_slack $centre_slack $slot_slack $port_slack]
@@ -62,4 +120,5 @@ while {[set macro [get_cells -quiet "g_bank\\\[$bank\\\].u_state_bank.u_macro"]]
 }
 close $out
 if {$bank == 0} { error "bank_slack: no state bank macros in $stage" }
-puts "bank_slack: $bank banks written to $report"
+file rename -force $report.part $report
+puts "bank_slack: $bank banks, $check at [string toupper $corner], written to $report"
