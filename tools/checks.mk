@@ -70,21 +70,31 @@ reset-x:
 	[ $$status -eq 0 ] && grep -q '^RESET PASS' $(RESET_DIR)/reset_x.log
 
 # ---------------------------------------------------------------- bank note
-# The bench logs come from the bench make file (build/bench) or from a
-# sign-off bench run given as BANK_BENCH.
-BANK_DIR    := $(CHECK_DIR)/bank
-BANK_STAGE  ?= place_detail
-BANK_BENCH  ?= build/bench
-BANK_SLACK  := $(BANK_DIR)/$(BANK_STAGE)_bank_slack.rpt
+# The slack comes from the routed and extracted database, one router session
+# a corner: setup at SS, hold at FF. The bench logs come from the bench make
+# file (build/bench) or from a sign-off bench run given as BANK_BENCH, and
+# the workload power from the sign-off report. BANK_RUN labels the run.
+BANK_DIR     ?= build/banknote
+BANK_STAGE   ?= final
+BANK_BENCH   ?= build/bench
+BANK_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+BANK_NOTE    ?= doc/bank_note.rst
+BANK_RUN     ?=
+BANK_THREADS  = $(shell taskset -c $(CHECK_CORES) nproc)
+BANK_SLACK   := $(BANK_DIR)/$(BANK_STAGE)_bank_slack_ss.rpt $(BANK_DIR)/$(BANK_STAGE)_bank_slack_ff.rpt
 
-$(BANK_SLACK): $(LAYOUT_DIR)/$(BANK_STAGE).odb flow/bank_slack.tcl flow/settings.tcl
+$(BANK_DIR)/$(BANK_STAGE)_bank_slack_%.rpt: $(LAYOUT_DIR)/$(BANK_STAGE).odb $(LAYOUT_DIR)/$(BANK_STAGE).spef \
+    flow/bank_slack.tcl flow/settings.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
-	@STAGE=$(BANK_STAGE) REPORT=$@ taskset -c $(CHECK_CORES) laypnr -threads 4 -exit flow/bank_slack.tcl \
-	    > $(BANK_DIR)/bank_slack.log 2>&1 || { tail -20 $(BANK_DIR)/bank_slack.log; rm -f $@; exit 1; }
+	@STAGE=$(BANK_STAGE) CORNER=$* REPORT=$@ taskset -c $(CHECK_CORES) laypnr -threads $(BANK_THREADS) -exit \
+	    flow/bank_slack.tcl > $(BANK_DIR)/bank_slack_$*.log 2>&1 \
+	    || { tail -20 $(BANK_DIR)/bank_slack_$*.log; rm -f $@; exit 1; }
+	@if $(PNR_UNMATCHED) $(BANK_DIR)/bank_slack_$*.log; then echo "bank_slack: constraints that match nothing"; \
+	    rm -f $@; exit 1; fi
 
 bank-slack: $(BANK_SLACK)
-	@cat $<
+	@cat $^
 
 bank-note: $(BANK_SLACK)
-	$(PYTHON) scripts/bank_note.py --bench $(BANK_BENCH) --slack $(BANK_SLACK) \
-	    --layout $(LAYOUT_DIR)/$(BANK_STAGE).odb -o doc/bank_note.rst
+	$(PYTHON) scripts/bank_note.py --bench $(BANK_BENCH) --setup $(word 1,$^) --hold $(word 2,$^) \
+	    --layout $(LAYOUT_DIR)/$(BANK_STAGE).odb --signoff $(BANK_SIGNOFF) --run "$(BANK_RUN)" -o $(BANK_NOTE)
