@@ -7,9 +7,11 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 
 # ---------------------------------------------------------------- layout
-# The router takes OpenROAD scripts. One run at a time, on 8 pinned cores.
-PNR_CORES ?= 0-7
-PNR_RUN    = taskset -c $(PNR_CORES) laypnr -threads 8 -exit
+# The router takes OpenROAD scripts. One run at a time, on 8 pinned cores
+# and as many threads, so that a run repeats exactly.
+PNR_CORES   ?= 0-7
+PNR_THREADS ?= 8
+PNR_RUN      = taskset -c $(PNR_CORES) laypnr -threads $(PNR_THREADS) -exit
 
 # Timer warnings for a constraint whose object list matched nothing
 PNR_UNMATCHED = grep -E 'WARNING STA-[0-9]+\].*(not found|names nothing)'
