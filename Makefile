@@ -16,7 +16,7 @@ PYTHON     ?= python3
 SIGNOFF_OUT := build/signoff/becrux_psc
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture model bench ci FORCE
+.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture integration-notes model bench ci FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(HASH_DIR)/%.inputs
 
@@ -180,15 +180,16 @@ layout: gds picture views
 # The own checks run even when the command fails, and either failing fails
 # the target. The bench runs ahead of the bank note, which reads its logs.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note
+OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes
 SIGNOFF_FLAGS ?=
+RUN_LABEL     ?= local
 
 signoff: gds
 	@status=0; \
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
 	    SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_cts.rpt \
-	    BANK_STAGE=final $(OWN_CHECKS) || status=1; \
+	    BANK_STAGE=final BANK_RUN="$(RUN_LABEL)" $(OWN_CHECKS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
 	exit $$status
 
@@ -196,11 +197,33 @@ signoff: gds
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place_detail.def --settings $(SETTINGS)
 
+# ---------------------------------------------------------------- picture
+# Drawn from the final GDS by KLayout's Python module, with the kit's layer
+# map and the SRAM outlines from their LEF, since the SRAM cells are empty.
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
 picture: doc/layout.png
 
-doc/layout.png: $(LAYOUT_DIR)/final.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+doc/layout.png: $(LAYOUT_DIR)/final.gds scripts/layout_picture.py
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py $< --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	    -o $@ > $(LAYOUT_DIR)/picture.log 2>&1 || { cat $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------- integration notes
+# The tables of doc/integration.rst that come from the final database, one
+# router session a corner. RUN_LABEL names the run in the notes.
+INTEGRATION_DIR := build/integration
+export INTEGRATION_DIR
+
+$(INTEGRATION_DIR)/integration_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/integration_report.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@CORNER=$* $(PNR_RUN) flow/integration_report.tcl > $(INTEGRATION_DIR)/integration_$*.log 2>&1 \
+	    || { tail -20 $(INTEGRATION_DIR)/integration_$*.log; exit 1; }
+
+integration-notes: $(INTEGRATION_DIR)/integration_SS.rpt $(INTEGRATION_DIR)/integration_FF.rpt
+	$(PYTHON) scripts/integration_figures.py doc/integration.rst --ss $(word 1,$^) --ff $(word 2,$^) \
+	    --def $(LAYOUT_DIR)/final.def --run "$(RUN_LABEL)" --commit $$(git rev-parse --short HEAD)
 
 # ---------------------------------------------------------------- equivalence
 include tools/equiv.mk

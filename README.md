@@ -15,11 +15,15 @@ ASAP7 block at 1.1 GHz with 22 SRAM macros. The specification is
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/layout.png" alt="Routed block" width="200">
+<img src="doc/layout.png" alt="Routed block" width="320">
 
-The picture shows the routed design: the two bank columns at the
-west and east edges, the window banks in the inner west column, the staging
-SRAMs at the north end, and the cell density between them.
+The picture of the routed block is drawn from the final GDS by
+`scripts/layout_picture.py` (`make picture`). It shows the 22 SRAM macros in
+blue (the bank columns at the west and east edges, the window banks in the
+inner west column and the staging SRAMs at the north end), the cell rows in
+green under a faint haze of the M2 to M7 routing, the M8 and M9 supply straps
+in gold and orange, and the pins as ticks outside each edge (M6 magenta, M5
+cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -120,6 +124,7 @@ Other targets:
 | `make ir-sources`, `make ir-compare` | Feed points against the plan, routed-grid drop against sign-off's |
 | `make vt-mix`, `make utilization`, `make scan-shift`, `make reset-x`, `make bank-note` | The own checks |
 | `make check-floorplan`, `make picture`, `make equiv` | Floorplan and scan targets, layout picture, equivalence |
+| `make integration-notes` | The tables of doc/integration.rst that come from the final database (`RUN_LABEL` names the run) |
 | `make bench` | All testbench runs in both simulators |
 | `make model` | Model tests and the Murphi models, outside CI (needs the Debian package rumur) |
 
@@ -131,8 +136,8 @@ Build products go to `build/`, which is best made a link to a folder under
 The project needs the machine's sign-off command, `signoff`, which judges the
 block against `signoff/becrux_psc.limits.toml`. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each one runs
-are described in [tools/README.rst](tools/README.rst). OpenROAD, Verilator,
-Yosys and Python 3 with pytest are used as well.
+are described in [tools/README.rst](tools/README.rst). Verilator, Yosys,
+KLayout and Python 3 with pytest are used as well.
 
 ## Layout of the repository
 
