@@ -236,7 +236,9 @@ so back-to-back snapshot scatters never need a ninth write cycle. A gather of a
 snapshot-due step is issued only when it can take a credit of eight free words
 and one header entry, so a scatter never waits. The snapshot drain sends the
 header from flops and then the data words in order, reading the SRAM in cycles
-that no write uses.
+that no write uses. The read data of a cycle that writes an SRAM is never used,
+in the staging SRAMs or in the banks, so the design does not depend on what a
+macro returns while it is written.
 
 A snapshot costs 16 cycles of its staging SRAM's single port, eight writes and
 eight reads. At one snapshot per 64 gathers this is under 4% of the port. When
@@ -246,7 +248,10 @@ and the testbench's aligned run measured 18.0 cycles a snapshot. The extra
 cycles are taken to come from the drain's output registers, which by a reading
 of the RTL pass at most three words in four cycles. This was not measured. Continuous batching starts requests
 at different steps, so the workload of section 10 uses random chunk phases, and
-a second run with aligned boundaries reports its own interval.
+a second run with aligned boundaries reports its own interval. No latency from
+a record's last scatter beat to its header on the north port, and no drain
+pace, is specified. The DMA must accept a record's words with any gaps between
+them.
 
 4.7 Restore
 -----------
@@ -432,7 +437,9 @@ the slot table (every slot inactive), the pipelines, the staging pointers and
 header FIFOs, the record framing of both north channels, and the core
 registers. SRAM contents are not cleared. A partial snapshot record is lost,
 and the DMA finds the next record by ``snap_first``. After the reset the
-restore ingress discards words until one with ``restore_first``.
+restore ingress discards words until one with ``restore_first``. Beat 0 of the
+first gather after a core reset reads all eight of its words in one cycle,
+because no scatter or restore beat can write a bank before it.
 
 During a core reset alone the fabric side stays up. It sees the core reset
 through a third synchronizer, drops any request in progress, answers every
@@ -576,16 +583,97 @@ latency at which the model's interval is worst. The results are recorded in
 11 Verification
 ===============
 
+11.1 Models and testbench
+-------------------------
+
 The Python reference model (``model/``) defines the page mapping, the four
 operations, the window ring, the compressor and decompressor, and the record
 format, and generates the testbench's vectors into ``tests/cases/``. Two Murphi
 models (``model/murphi/``) check the message protocol and the issue pipeline
 before RTL. The self-checking testbench (``tb/``) is written from this
 specification and the interface specification. Its workload run prints the
-sustained interval and the bank count, and its latency run prints the largest
-gather latency. The project's own scripts check the Vt mix (SLVT at most 35% of
-cells), the floorplan and scan targets, a scan shift simulation through every
-chain, and a four-state reset simulation.
+sustained interval and the bank count, and its latency run prints the latency
+of a first word on each bank and the largest gather latency. The project's own
+scripts check the Vt mix (SLVT at most 35% of cells), the floorplan and scan
+targets, a scan shift simulation through every chain, and a four-state reset
+simulation.
+
+The testbench's SRAM models return an unknown word after a write cycle and
+after a cycle without enable, so a run fails if the design uses either
+(section 4.6).
+
+11.2 Scheduler reference
+------------------------
+
+The testbench holds a cycle-exact reference of the word scheduler of section
+5.2, driven from the ports alone. It sees a descriptor issue when ``in_ready``
+rises again after the descriptor was taken, so it runs two cycles behind the
+ports. It models the scheduling window, the beat entry, the assembly slots and
+the read pipeline, and predicts the cycle in which each gather beat leaves the
+east edge. It runs through every testbench run, starts empty at the end of each
+core reset, and fails the run on any beat sent in another cycle.
+
+Banks are held by the scatter beats that are written (section 4.3) and by
+restore beats. A RESTORE takes the oldest complete record and writes only if
+the header names its slot (section 4.7). The reference takes the following
+rules of the restore path from the RTL.
+
+- The decompressor reads the record's data words from the restore staging
+  SRAM from the cycle after the RESTORE issues, in cycles in which no data
+  word from the restore channel is written (the cycle after the port accepts
+  it), with at most two words read and not yet written.
+- A word read in cycle n takes the write stage in cycle n+3 at the earliest,
+  so the first beat of a restore holds its banks five cycles after the RESTORE
+  issues.
+- A restore beat is written only in a cycle in which no scatter beat is
+  written, and it holds its eight banks in the next cycle, as a scatter beat
+  does (section 5.3).
+
+Every run that writes restores fails if the reference modelled none of them,
+and a run with no core reset but the first fails unless each restore was
+modelled to its eighth beat. The operations run adds 40 rounds of two STEPs, a
+RESTORE whose record is still arriving and two more STEPs, and fails if no
+restore write held a bank that a word of the window waited for. The reference
+was seen to fail on an RTL copy whose decompressor reads one word ahead
+instead of two, where every data check passed, and on a copy of the reference
+that let restore beats take the write stage from scatter beats.
+
+11.3 Latency run
+----------------
+
+The latency run sends one STEP at a time to every page, first fresh and then
+holding state, with no other traffic. A gather's latency, from the edge that
+accepted the descriptor to the edge that launched beat 0 (section 5.1), counts
+for each of the eight banks that beat 0 reads, and the four page alignments
+put every bank on beat 0. The run prints one line a bank, ``first word on bank
+N: latency C``, and fails if a bank has no gather or a latency is over eight
+cycles.
+
+11.4 Surviving mutants
+----------------------
+
+The mutant check of sign-off leaves two mutants that no run can catch. The
+table gives the reason for each.
+
+=========================== ===================================================
+Mutant                      Reason
+=========================== ===================================================
+``read_crossbar.sv:132``    Lane 0's centre-stage valid flag stays set through
+                            a core reset, so one stale word enters assembly
+                            slot 0 on the first edge after it. Beat 0 of the
+                            first gather reads all eight words in one cycle
+                            and replaces that word before it can be sent
+                            (section 7.2).
+``snapshot_staging.sv:268`` Every drained word passes a skid entry and leaves
+                            one cycle later, which moved the aligned run's
+                            interval from 8.610 to 8.638 cycles. The data and
+                            order are unchanged, and the drain timing is free
+                            (section 4.6).
+=========================== ===================================================
+
+Run 08 also left ``snapshot_staging.sv:124`` alive, which writes each staging
+address in the cycle that reads it. With the SRAM models of section 11.1 its
+drained words are unknown, and the snapshot checks fail.
 
 12 Protocol model check
 =======================

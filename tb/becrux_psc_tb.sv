@@ -15,6 +15,7 @@ module becrux_psc_tb;
 
   localparam real HCLK_PERIOD = 1.25;
   localparam int SCATTER_LATENCY_MAX = 48;
+  localparam int GATHER_LATENCY_BOUND = 8;
 
   // Datapath latency at which the cycle model's interval is worst at 16
   // banks, with an assembly slot freed as its beat enters the east output
@@ -212,6 +213,8 @@ module becrux_psc_tb;
   gather_expect_t expected_gathers [$];
   record_t        staged_records [$];
   record_t        expected_records [$];
+  int             restore_headers [$];
+  int             restores_run = 0;
 
   logic [5:0] expected_flags = '0;
   int         count_gathers = 0;
@@ -287,6 +290,7 @@ module becrux_psc_tb;
         model_step[slot] = record_step(record);
         model_fill[slot] = 0;
         count_restores += count_enable;
+        restores_run++;
         push_action(slot, 1'b1, record_to_page(record));
       end
 
@@ -328,15 +332,16 @@ module becrux_psc_tb;
     end
   endfunction
 
-  // Scatter acceptance as the design must judge it
-  function automatic void model_scatter(input int slot, input int beat, input logic [511:0] data);
+  // Scatter acceptance as the design must judge it. Returns 1 when the beat
+  // is written.
+  function automatic bit model_scatter(input int slot, input int beat, input logic [511:0] data);
     if (slot >= valid_slots) begin
       expected_flags[FLAG_SCATTER_RANGE] = 1'b1;
-      return;
+      return 1'b0;
     end
     if (scatter_expect[slot] < 0 || scatter_expect[slot] != beat) begin
       expected_flags[FLAG_SCATTER_UNEXPECTED] = 1'b1;
-      return;
+      return 1'b0;
     end
     model_page[slot][512*beat +: 512] = data;
     scatter_expect[slot]++;
@@ -351,6 +356,7 @@ module becrux_psc_tb;
       settle(slot);
       request_done(slot);
     end
+    return 1'b1;
   endfunction
 
   function automatic void model_core_reset();
@@ -366,6 +372,7 @@ module becrux_psc_tb;
     pending_model.delete();
     expected_gathers.delete();
     staged_records.delete();
+    restore_headers.delete();
     expected_records.delete();
     expected_flags = '0;
     count_gathers = 0;
@@ -453,6 +460,9 @@ module becrux_psc_tb;
 
   int  reset_low_edges = 0;
   int  reset_high_edges = 0;
+  bit  scatter_driven_written = 1'b0;
+  bit  scatter_port_written = 1'b0;
+  bit  restore_word_written = 1'b0;
   bit  initial_reset_done = 1'b0;
   bit  west_presenting = 1'b0;
   int  gather_next_beat = 0;
@@ -492,6 +502,8 @@ module becrux_psc_tb;
   endfunction
 
   function automatic void drive_scatter();
+    scatter_port_written = scatter_driven_written;
+    scatter_driven_written = 1'b0;
     if (scatter_queue.size() > 0 && scatter_queue[0].due <= cycle) begin
       scatter_item_t item;
       item = scatter_queue.pop_front();
@@ -500,7 +512,7 @@ module becrux_psc_tb;
       scatter_beat <= item.beat;
       scatter_data <= item.data;
       if (item.apply && item.generation == generation)
-        model_scatter(int'(item.slot), int'(item.beat), item.data);
+        scatter_driven_written = model_scatter(int'(item.slot), int'(item.beat), item.data);
     end else begin
       scatter_valid <= 1'b0;
       if (junk_when_idle) begin
@@ -708,6 +720,7 @@ module becrux_psc_tb;
   endfunction
 
   function automatic void drive_restore();
+    restore_word_written = 1'b0;
     if (restore_valid && restore_ready === 1'b1) begin
       restore_word_t word;
       word = restore_queue.pop_front();
@@ -723,11 +736,13 @@ module becrux_psc_tb;
         if (restore_framed)
           expected_flags[FLAG_RESTORE_FRAME] = 1'b1;
       end else begin
+        restore_word_written = 1'b1;
         restore_open_record[256*restore_open_words +: 256] = word.data;
         restore_open_words++;
         if (restore_open_words == 9) begin
           restore_open_words = 0;
           staged_records.push_back(restore_open_record);
+          restore_headers.push_back(int'(restore_open_record[135:128]));
           model_advance();
         end
       end
@@ -752,20 +767,39 @@ module becrux_psc_tb;
   // Word scheduler reference
   // ==========================================================================
 
-  // The reference runs one cycle behind the ports, because the issue of a
-  // STEP shows only as in_ready rising on the cycle after it. A scatter beat
-  // holds its banks two cycles after the port samples it. Restore writes are
-  // not modelled, so the check is enabled only in traffic without restores.
-  bit          schedule_check = 1'b0;
+  // The reference models the cycle before last, because the issue of a
+  // descriptor shows only as in_ready rising at the end of its cycle, which
+  // the bench samples an edge later. A written scatter or restore beat holds
+  // its banks in the cycle after its write stage, and a restore beat takes
+  // the write stage only in a cycle without a scatter beat.
   int          schedule_banks = 16;
   longint      schedule_samples = 0;
   int          schedule_beats = 0;
   int          schedule_mismatches = 0;
   logic [15:0] schedule_scatter [4];
+  bit          schedule_word_write [4];
 
   bit          schedule_captured = 1'b0;
-  bit          schedule_capture_gather = 1'b0;
+  logic [1:0]  schedule_capture_op = '0;
+  bit          schedule_capture_active = 1'b0;
   int          schedule_capture_page = 0;
+
+  bit          decompress_busy = 1'b0;
+  int          decompress_page = 0;
+  int          decompress_reads = 0;
+  int          decompress_outstanding = 0;
+  bit          decompress_consumed = 1'b0;
+  bit          decompress_read_pending = 1'b0;
+  int          decompress_pending_word = 0;
+  bit          decompress_word_valid = 1'b0;
+  int          decompress_word_beat = 0;
+  bit          decompress_beat_valid = 1'b0;
+  int          decompress_beat = 0;
+  logic [15:0] restore_held = '0;
+  int          decompress_starts = 0;
+  int          decompress_writes = 0;
+  int          restore_conflicts = 0;
+  int          core_resets = 0;
 
   int          window_count = 0;
   int          window_page [4];
@@ -793,6 +827,15 @@ module becrux_psc_tb;
   endfunction
 
   function automatic void schedule_reset();
+    schedule_captured = 1'b0;
+    decompress_busy = 1'b0;
+    decompress_outstanding = 0;
+    decompress_consumed = 1'b0;
+    decompress_read_pending = 1'b0;
+    decompress_word_valid = 1'b0;
+    decompress_beat_valid = 1'b0;
+    restore_held = '0;
+    restore_headers.delete();
     window_count = 0;
     generator_valid = 1'b0;
     send_beat = 0;
@@ -909,68 +952,156 @@ module becrux_psc_tb;
       send_beat = (send_beat + 1) % 8;
   endfunction
 
+  // Restore path from the staging read to the write stage, one cycle. The
+  // staging port serves a data word write first, and two words at most are
+  // read ahead of the beat register. Returns the banks written.
+  function automatic logic [15:0] decompress_cycle(input bit start, input int page, input bit scatter_write,
+                                                   input bit word_write);
+    bit          take;
+    bit          grant;
+    bit          move;
+    int          beat;
+    logic [15:0] written;
+
+    take = decompress_busy && decompress_beat_valid && !scatter_write;
+    grant = decompress_busy && decompress_reads != 8 && !word_write &&
+            decompress_outstanding - int'(decompress_consumed) < 2;
+    move = decompress_word_valid && (!decompress_beat_valid || take);
+    beat = decompress_beat;
+    written = take ? beat_banks(decompress_page, beat) : '0;
+
+    if (move) begin
+      decompress_beat_valid = 1'b1;
+      decompress_beat = decompress_word_beat;
+    end else if (take) begin
+      decompress_beat_valid = 1'b0;
+    end
+    decompress_word_valid = decompress_read_pending || (decompress_word_valid && !move);
+    if (decompress_read_pending)
+      decompress_word_beat = decompress_pending_word;
+    decompress_read_pending = grant;
+    if (grant) begin
+      decompress_pending_word = decompress_reads;
+      decompress_reads++;
+    end
+    decompress_outstanding = decompress_outstanding - int'(decompress_consumed) + int'(grant);
+    decompress_consumed = take;
+
+    if (take)
+      decompress_writes++;
+    if (take && beat == 7)
+      decompress_busy = 1'b0;
+    if (start) begin
+      decompress_busy = 1'b1;
+      decompress_page = page;
+      decompress_reads = 0;
+      decompress_starts++;
+    end
+    return written;
+  endfunction
+
+  function automatic logic [15:0] window_wanted();
+    logic [15:0] banks;
+    banks = '0;
+    for (int i = 0; i < window_count; i++)
+      for (int l = 0; l < 8; l++)
+        if (window_unread[i][l])
+          banks[window_bank[i][l]] = 1'b1;
+    return banks;
+  endfunction
+
   function automatic void schedule_reference();
-    bit issue;
-    int issue_page;
+    bit          issue;
+    int          issue_page;
+    bit          restore_start;
     logic [15:0] scatter_now;
+    logic [15:0] held;
+    longint      last;
 
     scatter_now = '0;
-    if (scatter_valid === 1'b1 && int'(scatter_slot) < valid_slots)
+    if (scatter_valid === 1'b1 && scatter_port_written)
       scatter_now = beat_banks(int'(scatter_slot), int'(scatter_beat));
 
-    if (schedule_check) begin
-      // A STEP was issued in the previous cycle if in_ready has risen
-      issue = 1'b0;
-      issue_page = 0;
-      if (schedule_captured && in_ready === 1'b1) begin
-        issue = schedule_capture_gather;
-        issue_page = schedule_capture_page;
-        schedule_captured = 1'b0;
-      end
-      if (in_valid && in_ready === 1'b1) begin
-        schedule_captured = 1'b1;
-        schedule_capture_page = int'(in_desc[7:2]);
-        schedule_capture_gather = in_desc[1:0] == OP_STEP && int'(in_desc[7:2]) < valid_slots &&
-                                  model_active[int'(in_desc[7:2])];
-      end
-
-      schedule_cycle(schedule_samples - 1, issue, issue_page,
-                     schedule_samples >= 3 ? schedule_scatter[(schedule_samples - 3) % 4] : '0);
-
-      // Output of the cycle just ended against the send decision before it
-      if (expect_valid !== (gather_valid === 1'b1) || (expect_valid && int'(gather_beat) != expect_beat)) begin
-        schedule_mismatches++;
-        if (expect_valid)
-          fail($sformatf("scheduler reference: gather beat %0d due this cycle, %s", expect_beat,
-                         gather_valid === 1'b1 ? $sformatf("beat %0d sent", gather_beat) : "none sent"));
-        else
-          fail($sformatf("scheduler reference: gather beat %0d sent, none due this cycle", gather_beat));
-      end
-      if (expect_valid)
-        schedule_beats++;
+    // The core reset empties the scheduler, the restore path and the record
+    // FIFO, and the reference starts again with them.
+    if (!rst_n || reset_high_edges < 3) begin
+      schedule_reset();
+      schedule_scatter[schedule_samples % 4] = '0;
+      schedule_word_write[schedule_samples % 4] = 1'b0;
+      schedule_samples++;
+      return;
     end
+
+    // A descriptor was consumed in the modelled cycle if in_ready has risen
+    issue = 1'b0;
+    issue_page = 0;
+    restore_start = 1'b0;
+    if (schedule_captured && in_ready === 1'b1) begin
+      schedule_captured = 1'b0;
+      issue_page = schedule_capture_page;
+      if (schedule_capture_op == OP_STEP) begin
+        issue = schedule_capture_active;
+      end else if (schedule_capture_op == OP_RESTORE && schedule_capture_page < valid_slots) begin
+        if (restore_headers.size() == 0)
+          fail("scheduler reference: RESTORE taken with no complete record");
+        else
+          restore_start = restore_headers.pop_front() == schedule_capture_page;
+      end
+    end
+    if (in_valid && in_ready === 1'b1) begin
+      schedule_captured = 1'b1;
+      schedule_capture_op = in_desc[1:0];
+      schedule_capture_page = int'(in_desc[7:2]);
+      schedule_capture_active = int'(in_desc[7:2]) < valid_slots && model_active[int'(in_desc[7:2])];
+    end
+
+    last = schedule_samples - 2;
+    held = schedule_scatter[(last - 1) % 4] | restore_held;
+    if ((restore_held & window_wanted()) != '0)
+      restore_conflicts++;
+    restore_held = decompress_cycle(restore_start, issue_page, schedule_scatter[last % 4] != '0,
+                                    schedule_word_write[last % 4]);
+    schedule_cycle(schedule_samples - 1, issue, issue_page, held);
+
+    // Output of the cycle just ended against the send decision before it
+    if (expect_valid !== (gather_valid === 1'b1) || (expect_valid && int'(gather_beat) != expect_beat)) begin
+      schedule_mismatches++;
+      if (expect_valid)
+        fail($sformatf("scheduler reference: gather beat %0d due this cycle, %s", expect_beat,
+                       gather_valid === 1'b1 ? $sformatf("beat %0d sent", gather_beat) : "none sent"));
+      else
+        fail($sformatf("scheduler reference: gather beat %0d sent, none due this cycle", gather_beat));
+    end
+    if (expect_valid)
+      schedule_beats++;
+
     schedule_scatter[schedule_samples % 4] = scatter_now;
+    schedule_word_write[schedule_samples % 4] = restore_word_written;
     schedule_samples++;
   endfunction
 
-  // Enabled only with the block idle, so that the reference starts empty
-  task automatic schedule_start();
-    @(negedge clk);
-    schedule_reset();
-    schedule_check = 1'b1;
-  endtask
-
-  task automatic schedule_stop(input string run);
-    schedule_check = 1'b0;
-    note($sformatf("%s: scheduler reference, %0d beats predicted, %0d mismatches", run, schedule_beats,
-                   schedule_mismatches));
+  // Restores of a run without a core reset after the first must all be
+  // modelled to their last beat.
+  function automatic void schedule_report();
+    note($sformatf("scheduler reference: %0d beats predicted, %0d mismatches", schedule_beats, schedule_mismatches));
+    note($sformatf("scheduler reference: %0d restores and %0d restore beats modelled", decompress_starts,
+                   decompress_writes));
+    note($sformatf("scheduler reference: %0d cycles with a restore write on a bank that a window word waits for",
+                   restore_conflicts));
     if (schedule_beats == 0)
       fail("scheduler reference checked no beat");
-  endtask
+    if (restores_run > 0 && decompress_starts == 0)
+      fail($sformatf("scheduler reference modelled none of %0d restores", restores_run));
+    if (core_resets == 1 && (decompress_starts != restores_run || decompress_writes != 8 * restores_run ||
+                             decompress_busy))
+      fail($sformatf("scheduler reference modelled %0d restores and %0d beats for %0d restores", decompress_starts,
+                     decompress_writes, restores_run));
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
       if (reset_low_edges == 0) begin
+        core_resets++;
         model_core_reset();
         generation++;
         restore_open_words = 0;
@@ -1371,7 +1502,6 @@ module becrux_psc_tb;
     wait_idle(20000);
 
     gather_launch.delete();
-    schedule_start();
     for (int s = 0; s < valid_slots; s++)
       launch_request(s, steps);
     wait_idle(200000);
@@ -1391,7 +1521,6 @@ module becrux_psc_tb;
     if (banks == 16)
       window_replay();
     contention_bursts(200);
-    schedule_stop("workload");
     check_counters();
     check_flags();
   endtask
@@ -1412,7 +1541,6 @@ module becrux_psc_tb;
 
     // Every request reaches its boundary in the same round
     gather_launch.delete();
-    schedule_start();
     start_requests(0, valid_slots, 66);
     wait_idle(200000);
     interval = interval_over(valid_slots, 65 * valid_slots);
@@ -1438,7 +1566,6 @@ module becrux_psc_tb;
     snap_hold = 1'b0;
     snap_ready_percent = 60;
     wait_idle(60000);
-    schedule_stop("aligned");
     snap_ready_percent = 100;
     check_counters();
     check_flags();
@@ -1451,8 +1578,8 @@ module becrux_psc_tb;
   task automatic test_latency();
     int banks;
     int worst [16];
-    int first_bank;
-    int row;
+    int gathers_before;
+    logic [15:0] first_banks;
 
     read_params(banks);
     latency_min = 8;
@@ -1460,31 +1587,41 @@ module becrux_psc_tb;
     for (int b = 0; b < 16; b++)
       worst[b] = -1;
 
-    // Fresh slots first, then slots holding state
-    schedule_start();
+    // Fresh slots first, then slots holding state. A gather's latency
+    // counts for each of the eight banks that its beat 0 reads.
     for (int pass = 0; pass < 2; pass++) begin
       for (int s = 0; s < valid_slots; s++) begin
         if (pass == 0) begin
           send(OP_START, s);
           wait_idle(2000);
         end
+        gathers_before = gathers_checked;
         send(OP_STEP, s);
         wait_idle(2000);
-        row = (64 * s) / banks;
-        first_bank = (64 * s + row) % banks;
-        if (gather_latency_last > worst[first_bank])
-          worst[first_bank] = gather_latency_last;
+        if (gathers_checked != gathers_before + 1) begin
+          fail($sformatf("latency: STEP of slot %0d gave %0d gathers", s, gathers_checked - gathers_before));
+          continue;
+        end
+        first_banks = beat_banks(s, 0);
+        for (int b = 0; b < banks; b++)
+          if (first_banks[b] && gather_latency_last > worst[b])
+            worst[b] = gather_latency_last;
         if (gather_latency_last > gather_latency_max)
           gather_latency_max = gather_latency_last;
-        if (gather_latency_last > 8)
+        if (gather_latency_last > GATHER_LATENCY_BOUND)
           fail($sformatf("gather latency %0d cycles for slot %0d", gather_latency_last, s));
       end
     end
 
-    schedule_stop("latency");
-    for (int b = 0; b < banks; b++)
-      if (worst[b] >= 0)
-        note($sformatf("first word on bank %0d: latency %0d", b, worst[b]));
+    for (int b = 0; b < banks; b++) begin
+      if (worst[b] < 0) begin
+        fail($sformatf("latency: no gather read beat 0 from bank %0d", b));
+        continue;
+      end
+      note($sformatf("first word on bank %0d: latency %0d", b, worst[b]));
+      if (worst[b] > GATHER_LATENCY_BOUND)
+        fail($sformatf("latency %0d cycles for a first word on bank %0d", worst[b], b));
+    end
     $display("FIGURE gather_latency %0d", gather_latency_max);
     check_counters();
     check_flags();
@@ -1510,6 +1647,7 @@ module becrux_psc_tb;
     real base_interval;
     real restore_interval;
     int mark;
+    int conflicts_before;
 
     read_params(banks);
     latency_min = 8;
@@ -1597,6 +1735,36 @@ module becrux_psc_tb;
     note($sformatf("operations: interval %0.3f without restores, %0.3f with 8 restores", base_interval,
                    restore_interval));
     $display("FIGURE restore_traffic_interval %0.3f", restore_interval);
+    check_counters();
+
+    // Restores behind gathers still reading, with their record still
+    // arriving, so that restore writes meet window reads and scatter beats
+    latency_min = 8;
+    latency_max = 12;
+    conflicts_before = restore_conflicts;
+    for (int r = 0; r < 40; r++) begin
+      int pages [4];
+      for (int i = 0; i < 4; i++) begin
+        bit again;
+        do begin
+          pages[i] = 8 + int'($urandom % (valid_slots - 8));
+          again = 1'b0;
+          for (int j = 0; j < i; j++)
+            again |= pages[j] == pages[i];
+        end while (again);
+      end
+      send_record(page_to_record(random_page(seed ^ 64'(r) ^ 64'h0700), 6'(pages[2]), 16'(r)));
+      send(OP_STEP, pages[0]);
+      send(OP_STEP, pages[1]);
+      send(OP_RESTORE, pages[2]);
+      send(OP_STEP, pages[3]);
+      send(OP_STEP, pages[2]);
+      wait_idle(5000);
+    end
+    note($sformatf("operations: %0d cycles of restore writes on banks that window words wait for",
+                   restore_conflicts - conflicts_before));
+    if (restore_conflicts == conflicts_before)
+      fail("no restore write held a bank that a window word waited for");
     check_counters();
     check_flags();
   endtask
@@ -2453,6 +2621,7 @@ module becrux_psc_tb;
     endcase
 
     wait_idle(20000);
+    schedule_report();
     if (snap_count != 0 && !snap_partial_stale)
       fail("partial snapshot record left at the end");
     note($sformatf("%0d gathers and %0d snapshot records checked, %0d restore words sent", gathers_checked,

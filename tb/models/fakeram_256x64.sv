@@ -14,8 +14,9 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Read returns the old word on a write, as the macro does; with the
-  // enable low the output is unknown, so a read without enable shows up.
+  // The read data is unknown after a write or with the enable low, so that
+  // any use of it shows up. The design must never rely on the word that the
+  // macro returns in a write cycle.
   always @(posedge clk) begin
     if (ce_in) begin
       if ($isunknown({we_in, addr_in})) begin
@@ -23,9 +24,12 @@ module fakeram_256x64 (
           mem[i] <= 'x;
         rd_out <= 'x;
       end else begin
-        if (we_in)
+        if (we_in) begin
           mem[addr_in] <= wd_in;
-        rd_out <= mem[addr_in];
+          rd_out <= 'x;
+        end else begin
+          rd_out <= mem[addr_in];
+        end
       end
     end else begin
       rd_out <= 'x;
