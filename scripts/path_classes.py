@@ -725,7 +725,7 @@ def main():
     parser.add_argument("step", choices=["buffers", "all", "draw"])
     parser.add_argument("--classes", default="build/classes", type=Path)
     parser.add_argument("--layout", default="build/layout", type=Path)
-    parser.add_argument("--signoff", default="/var/cache/becrux_psc/clone/signoff/becrux_psc/report.json")
+    parser.add_argument("--signoff", default="build/signoff/becrux_psc/report.json")
     parser.add_argument("--picture", default="runs/09_congestion.png", type=Path)
     args = parser.parse_args()
 

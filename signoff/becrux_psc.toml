@@ -6,16 +6,18 @@
 include = "signoff/becrux_psc.limits.toml"
 design  = "design.json"
 
-# The stage whose layout is judged. CI judges the placement checks and the
-# die-area goal on the detailed placement (-D layout_stage=place_detail);
-# a whole run reads the final layout.
+# The layout judged. CI judges the placement checks and the die-area goal
+# on the detailed placement (-D layout_stage=place_detail), and a trial
+# layout can be timed from its own folder (-D layout_dir=...). A whole run
+# reads the final layout of build/layout.
 [vars]
+layout_dir   = "build/layout"
 layout_stage = "final"
 
 [files]
 synth = "build/synth/becrux_psc.v"
-def   = "build/layout/$layout_stage.def"
-gds   = "build/layout/final.gds"
+def   = "$layout_dir/$layout_stage.def"
+gds   = "$layout_dir/final.gds"
 
 # ---------------------------------------------------------------- modes
 
