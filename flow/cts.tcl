@@ -135,6 +135,35 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 
+# ---------------------------------------------------------------- unloaded buffers
+# Hold repair can move every load of an earlier delay cell onto a newer one,
+# which leaves the old cell driving nothing. Such buffers are removed.
+set removed 0
+while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match BUF* $name] && ![string match HB* $name]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads > 0} continue
+        }
+        lappend unloaded [list $inst $net]
+    }
+    if {$unloaded eq {}} break
+    foreach entry $unloaded {
+        lassign $entry inst net
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "cts: $removed unloaded buffers removed"
+
 # ---------------------------------------------------------------- legalize
 detailed_placement
 optimize_mirroring

@@ -46,6 +46,24 @@ set eco_hold_margin 10
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Input paths start at a reference register elsewhere on the tree and share
+# no clock path with their capture register, so the two timers' clock delays
+# do not cancel there, and sign-off read such paths 6 to 7 ps below this flow.
+# They alone are repaired again to a larger margin, with every path from a
+# register set aside for that pass and the constraints read again after it.
+set input_hold_margin 14
+set registers [all_registers]
+foreach mode {func shift} {
+    set_mode $mode
+    set_false_path -hold -from $registers
+}
+repair_timing -hold -hold_margin $input_hold_margin
+foreach mode {func shift} {
+    set_mode $mode
+    unset_path_exceptions -hold -from $registers
+}
+read_modes_again
+
 # A delay cell that the repair puts in front of an output port drives the
 # port's 10 fF shift-mode load, and the weakest ones passed the 320 ps slew
 # limit at SS. Slew and load are repaired again after the hold buffers.

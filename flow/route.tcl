@@ -50,11 +50,11 @@ report_scenes route_global
 
 # ---------------------------------------------------------------- hold on routed estimates
 # Hold at FF reads about 10 ps worse on the routes than at placement, so it
-# is repaired again and the touched nets are routed anew. The margin covers
-# the further 7 to 10 ps that extraction after detailed routing takes off
-# some paths, and the sign-off timer reading hold 4 ps below this flow.
+# is repaired again and the touched nets are routed anew. The margin is kept
+# small: at 15 ps it padded thousands of scan hops and pipeline paths that
+# met hold on the extracted wires, and the ECO repairs what extraction finds.
 global_route -start_incremental
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
