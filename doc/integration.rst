@@ -25,10 +25,10 @@ judged.
 
 .. generated tables begin: scripts/integration_figures.py source
 
-The generated tables come from the final database of run 08 (commit 1d39817),
+The generated tables come from the final database of run 10 (commit a327746),
 read by ``flow/integration_report.tcl`` once at SS and once at FF with the
 extracted wires of ``final.spef`` and propagated clocks. The final DEF beside
-it (``build/layout/final.def``) has sha256 ``e90944727c8a2390``.
+it (``build/layout/final.def``) has sha256 ``569d359763531480``.
 
 .. generated tables end
 
@@ -42,7 +42,7 @@ outline is given in the table.
 
 .. generated tables begin: scripts/integration_figures.py outline
 
-.. table:: Outline, run 08, commit 1d39817
+.. table:: Outline, run 10, commit a327746
 
    ======= =============== ================ ================= ==========
    Outline Lower left (um) Upper right (um) Size (um)         Area (um2)
@@ -90,7 +90,7 @@ pin on its track. The following table gives the pins of each edge and layer.
 
 .. generated tables begin: scripts/integration_figures.py edges
 
-.. table:: Pins by edge and layer, run 08, commit 1d39817
+.. table:: Pins by edge and layer, run 10, commit a327746
 
    ===== ===== ===== ========== ========= ================ ==================
    Edge  Layer Pins  First (um) Last (um) Least pitch (um) Shape, x by y (um)
@@ -114,7 +114,7 @@ and M7 pins alternate. The position of every port is given below.
 
 .. generated tables begin: scripts/integration_figures.py ports
 
-.. table:: Port positions along each edge, run 08, commit 1d39817
+.. table:: Port positions along each edge, run 10, commit a327746
 
    ================= ===== ===== ==== ========= =======
    Port              Edge  Layer Pins From (um) To (um)
@@ -271,17 +271,17 @@ derate of the constraints, and early arrivals the 5% early derate.
 
 .. generated tables begin: scripts/integration_figures.py clocks
 
-.. table:: Clock insertion delay in ps, run 08, commit 1d39817
+.. table:: Clock insertion delay in ps, run 10, commit a327746
 
    ========================= ====== ====================== ====== ======== ========= ======== ==========
    Clock                     Corner Entry pin              Sinks  Late min Late mean Late max Early mean
    ========================= ====== ====================== ====== ======== ========= ======== ==========
-   ``clk``                   SS     south, M5, x = 97.452  21,197 257.3    278.5     302.2    236.6
-   ``clk``                   FF     south, M5, x = 97.452  21,197 169.8    185.4     200.6    159.0
-   ``hclk``                  SS     south, M5, x = 100.140 59     99.2     102.5     104.7    88.3
-   ``hclk``                  FF     south, M5, x = 100.140 59     62.8     63.8      64.5     55.4
-   ``clk``, SRAMs (estimate) SS                            22     265.4    277.9     287.9    240.7
-   ``clk``, SRAMs (estimate) FF                            22     175.5    185.8     194.1    161.6
+   ``clk``                   SS     south, M5, x = 97.452  21,197 256.9    277.8     304.4    235.9
+   ``clk``                   FF     south, M5, x = 97.452  21,197 168.9    184.7     201.4    158.4
+   ``hclk``                  SS     south, M5, x = 100.140 59     99.0     102.3     104.4    88.2
+   ``hclk``                  FF     south, M5, x = 100.140 59     62.7     63.7      64.3     55.3
+   ``clk``, SRAMs (estimate) SS                            22     263.7    277.4     287.7    240.2
+   ``clk``, SRAMs (estimate) FF                            22     174.0    185.3     194.0    161.1
    ========================= ====== ====================== ====== ======== ========= ======== ==========
 
 .. generated tables end
@@ -302,15 +302,15 @@ effect from the late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
-.. table:: Clock arrival at the port registers in ps, run 08, commit 1d39817
+.. table:: Clock arrival at the port registers in ps, run 10, commit a327746
 
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
    Clock    Corner Registers Late min Late mean Late max Skew Budget mean Reference, late Reference, early
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
-   ``clk``  SS     2,731     257.3    277.2     294.3    19.9 257.6       279.0           236.1
-   ``clk``  FF     2,731     169.8    184.3     199.9    15.7 172.2       185.3           159.1
-   ``hclk`` SS     49        100.8    102.6     104.7    2.1  95.4        102.3           88.5
-   ``hclk`` FF     49        63.2     63.8      64.5     0.7  59.6        63.6            55.6
+   ``clk``  SS     2,731     256.9    276.4     292.7    19.5 256.8       277.8           235.9
+   ``clk``  FF     2,731     168.9    183.5     198.8    15.3 171.6       185.0           158.1
+   ``hclk`` SS     49        100.8    102.5     104.4    1.9  95.2        102.2           88.3
+   ``hclk`` FF     49        63.3     63.7      64.3     0.6  59.5        63.5            55.5
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
 
 .. generated tables end
@@ -321,16 +321,16 @@ pin.
 
 .. generated tables begin: scripts/integration_figures.py references
 
-.. table:: Reference pins of the port budgets, run 08, commit 1d39817
+.. table:: Reference pins of the port budgets, run 10, commit a327746
 
-   ======== ====== ==============================================================
+   ======== ====== =============================================================
    Clock    Corner Reference pin
-   ======== ====== ==============================================================
-   ``clk``  SS     ``u_assembly_buffer.g_beat[3].g_lane[1].word[33]$_DFF_P_/CLK``
-   ``clk``  FF     ``u_assembly_buffer.g_conv[3].word[2]$_DFF_P_/CLK``
+   ======== ====== =============================================================
+   ``clk``  SS     ``u_snapshot_unit.u_compressor.stage2_data[312]$_DFF_P_/CLK``
+   ``clk``  FF     ``u_assembly_buffer.g_beat[6].g_lane[1].word[6]$_DFF_P_/CLK``
    ``hclk`` SS     ``u_host_unit.u_ahb_slave.ahb_hrdata[31]$_DFFE_PP_/CLK``
-   ``hclk`` FF     ``u_fabric_reset_sync.meta$_DFF_P_/CLK``
-   ======== ====== ==============================================================
+   ``hclk`` FF     ``u_host_unit.u_ahb_slave.pending_write$_DFFE_PP_/CLK``
+   ======== ====== =============================================================
 
 .. generated tables end
 
@@ -437,7 +437,7 @@ the AHB ports. The chains are given below.
 
 .. generated tables begin: scripts/integration_figures.py scan
 
-.. table:: Scan chains, run 08, commit 1d39817
+.. table:: Scan chains, run 10, commit a327746
 
    ===== ======== ===== ======= ================== ================ =======
    Chain Clock    Flops Inverts ``scan_in`` x (um) Ends at          x (um)
