@@ -18,14 +18,13 @@ on ``hclk``. Its ports, registers and protocols are given in the interface
 specification (``doc/interface.rst``), and its floorplan and reasons in the
 block specification (``doc/spec.rst``).
 
-The figures below are those of run 08, the first passing sign-off, built from
-a clean checkout of commit 1d39817. The final database in ``build/layout`` is
-that of run 08, and its final DEF is byte-identical to the one that sign-off
-judged.
+The figures below are those of run 11, the release run of release 1.0 on a
+clean checkout of commit a8bc149, whose layout is that of run 10 (commit
+a327746).
 
 .. generated tables begin: scripts/integration_figures.py source
 
-The generated tables come from the final database of run 10 (commit a327746),
+The generated tables come from the final database of run 11 (commit a8bc149),
 read by ``flow/integration_report.tcl`` once at SS and once at FF with the
 extracted wires of ``final.spef`` and propagated clocks. The final DEF beside
 it (``build/layout/final.def``) has sha256 ``569d359763531480``.
@@ -42,7 +41,7 @@ outline is given in the table.
 
 .. generated tables begin: scripts/integration_figures.py outline
 
-.. table:: Outline, run 10, commit a327746
+.. table:: Outline, run 11, commit a8bc149
 
    ======= =============== ================ ================= ==========
    Outline Lower left (um) Upper right (um) Size (um)         Area (um2)
@@ -90,7 +89,7 @@ pin on its track. The following table gives the pins of each edge and layer.
 
 .. generated tables begin: scripts/integration_figures.py edges
 
-.. table:: Pins by edge and layer, run 10, commit a327746
+.. table:: Pins by edge and layer, run 11, commit a8bc149
 
    ===== ===== ===== ========== ========= ================ ==================
    Edge  Layer Pins  First (um) Last (um) Least pitch (um) Shape, x by y (um)
@@ -114,7 +113,7 @@ and M7 pins alternate. The position of every port is given below.
 
 .. generated tables begin: scripts/integration_figures.py ports
 
-.. table:: Port positions along each edge, run 10, commit a327746
+.. table:: Port positions along each edge, run 11, commit a8bc149
 
    ================= ===== ===== ==== ========= =======
    Port              Edge  Layer Pins From (um) To (um)
@@ -242,19 +241,19 @@ hold.
 The specification allows a static IR drop of 3% of the supply on each rail,
 21 mV at the typical corner. The block is flat and takes the whole 3%, so the
 drop between a bump and the feed points under it must come out of what the
-block leaves. Sign-off of run 08 read the drops in the table on the bench's
-workload at TT (224.7 mW, of which 178.6 mW in the SRAMs). These figures are
+block leaves. Sign-off of run 11 read the drops in the table on the bench's
+workload at TT (219.2 mW). These figures are
 estimates, because the SRAMs' power comes only from their abstract models.
 
 ===== ======= ======= ============ ================================================
 Rail  Drop    Drop    Left for the Worst node
       (mV)    (%)     tile (mV)
 ===== ======= ======= ============ ================================================
-VSS   18.2    2.59    2.8          State bank 4, west column (10.52, 197.33 um)
-VDD   13.1    1.87    7.9          Port buffer ``input13892`` (195.32, 5.67 um)
+VSS   18.1    2.59    2.9          State bank 4, west column (10.52, 197.33 um)
+VDD   12.5    1.78    8.5          Port buffer ``input13892`` (195.32, 5.67 um)
 ===== ======= ======= ============ ================================================
 
-The block therefore takes 86% of the limit on ``VSS`` and 62% on ``VDD``.
+The block therefore takes 86% of the limit on ``VSS`` and 60% on ``VDD``.
 
 7 Clocks
 ========
@@ -271,7 +270,7 @@ derate of the constraints, and early arrivals the 5% early derate.
 
 .. generated tables begin: scripts/integration_figures.py clocks
 
-.. table:: Clock insertion delay in ps, run 10, commit a327746
+.. table:: Clock insertion delay in ps, run 11, commit a8bc149
 
    ========================= ====== ====================== ====== ======== ========= ======== ==========
    Clock                     Corner Entry pin              Sinks  Late min Late mean Late max Early mean
@@ -302,7 +301,7 @@ effect from the late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
-.. table:: Clock arrival at the port registers in ps, run 10, commit a327746
+.. table:: Clock arrival at the port registers in ps, run 11, commit a8bc149
 
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
    Clock    Corner Registers Late min Late mean Late max Skew Budget mean Reference, late Reference, early
@@ -321,7 +320,7 @@ pin.
 
 .. generated tables begin: scripts/integration_figures.py references
 
-.. table:: Reference pins of the port budgets, run 10, commit a327746
+.. table:: Reference pins of the port budgets, run 11, commit a8bc149
 
    ======== ====== =============================================================
    Clock    Corner Reference pin
@@ -338,7 +337,7 @@ To meet the budgets as given, the tile must clock the neighbours' port
 registers at the block's reference arrival, which means feeding the block's
 ``clk`` pin earlier than those registers by that arrival. Sign-off holds the
 port registers within 5% of the period of their mean (45.5 ps on ``clk``,
-62.5 ps on ``hclk``). Run 08 read 18.8 ps on ``clk`` and 0.9 ps on ``hclk``
+62.5 ps on ``hclk``). Run 11 read 18.0 ps on ``clk`` and 1.3 ps on ``hclk``
 at SS there.
 
 8 Port budgets
@@ -378,9 +377,10 @@ The scan ports take 40% of their clock's period in the functional mode, and
 ``scan_en`` is held at 0 there by case analysis. ``rst_n`` and ``hresetn``
 are asynchronous. Each has a maximum delay of 909 ps from its pin to its
 synchronizer and no hold check. Hold at FF is the tightest figure of the
-block: sign-off of run 08 read +5.6 ps on a ``scatter_*`` input (an
-estimate), so the east neighbour must not change a scatter input before the
-early arrival at the reference pin.
+block: sign-off of run 11 read +10.1 ps, on a state bank's write data
+(an estimate), and the input paths are repaired to 14 ps in the router's
+timing. The east neighbour must not change a scatter input before the early
+arrival at the reference pin.
 
 8.2 Shift mode
 --------------
@@ -437,7 +437,7 @@ the AHB ports. The chains are given below.
 
 .. generated tables begin: scripts/integration_figures.py scan
 
-.. table:: Scan chains, run 10, commit a327746
+.. table:: Scan chains, run 11, commit a8bc149
 
    ===== ======== ===== ======= ================== ================ =======
    Chain Clock    Flops Inverts ``scan_in`` x (um) Ends at          x (um)
@@ -518,10 +518,11 @@ slack at SS and the worst hold slack at FF agree with the block's own
 extracted timing within 1 ps or 1% of the period. It also runs that check on
 a model with one arc removed and on the SS model given as FF, and fails if
 either is accepted. FF setup and SS hold are not compared. Without a driving
-cell the inputs see an ideal transition, so hold at some input ports reads a
-few ps below zero at FF in these sessions (down to -6.0 ps on the scan
-ports). The budgets' drivers, which the tile must provide or better, bring
-this to the +5.6 ps that sign-off reads.
+cell the inputs see an ideal transition, so hold at the input ports reads
+less in these sessions than in sign-off (down to +3.9 ps on the west inputs
+at FF in run 11, against +10.1 ps for the whole block in sign-off). The
+budgets' drivers, which the tile must provide or better, are part of that
+sign-off figure.
 
 12 Estimates
 ============

@@ -27,71 +27,82 @@ cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration
 
 ## Status
 
-The block is routed, streamed to GDS and **signed off**: `make signoff` on a
-clean checkout of commit 1d39817 (run 08) rebuilt every stage from synthesis
-to GDS, and the sign-off command ended with `SIGNOFF PASS becrux_psc: 28
-passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record).
-The project's own checks in the same run passed too. There is therefore no
-`signoff/pending` file. The design is flat, so there is no separate
+**Release 1.0** is commit a8bc149. `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it (run 11) ended with `SIGNOFF PASS becrux_psc: 29
+passed` (not applicable: frozen, antenna, rebuilt, levels, faults), the project's own checks passed, and the hand-off views were built
+and checked. The layout of run 11 is that of run 10, the recorded sign-off
+of commit a327746 (`make signoff SIGNOFF_FLAGS=--record`, a clean checkout
+built from synthesis to GDS), whose figures are in `runs/signoff.csv`; the
+release run compared its own with them. Both runs are recorded in
+[runs/11_release_1_0.rst](runs/11_release_1_0.rst). Nothing is open, so there
+is no `signoff/pending` file. The design is flat, so there is no separate
 flat-timing run across levels. Timing, power and IR figures rest on the
 abstract SRAM models (typical-only Liberty, 5 mW per macro) and are
-estimates. The table gives each target against the figure of run 08.
+estimates. The table gives each target against the figure of run 11.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured in run 11 | Source |
 |---|---|---|---|
-| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +33.1 ps worst, TNS 0 (estimate) | sign-off `slack` |
-| Hold at SS, TT and FF, extracted | slack >= 0 | +5.6 ps worst, on a scatter input at FF (estimate) | sign-off `slack` |
-| Scan shift at 200 MHz | slack >= 0 | setup +287.8 ps, hold +5.6 ps | sign-off `slack` |
-| Gather latency, every bank | <= 8 cycles | 7 cycles | bench run `latency`, sign-off goal |
+| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +31.5 ps worst, TNS 0 (estimate) | sign-off `slack` |
+| Hold at SS, TT and FF, extracted | slack >= 0 | +10.1 ps worst, on a state bank's write data at FF (estimate) | sign-off `slack` |
+| Scan shift at 200 MHz | slack >= 0 | setup +280.9 ps, hold +10.1 ps | sign-off `slack` |
+| Gather latency, every bank | <= 8 cycles | 7 cycles on each of the 16 banks | bench run `latency`, sign-off goal |
 | Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst) | bench run `workload`, sign-off goal |
 | Aligned chunk boundaries | reported | 8.610 cycles a gather | bench run `aligned` |
 | Snapshot error | <= half an LSB of the block scale | half an LSB at worst | bench run `snapshots`, model tests |
-| SLVT share | <= 35% of cells | 6.5% of placed cells | `make vt-mix` |
-| Static IR drop per rail | <= 3% | 2.59% (VSS) and 1.87% (VDD) at 224.7 mW (estimate) | sign-off `ir`; own check 1.90% and 2.18% |
+| SLVT share | <= 35% of cells | 6.6% of 91,067 placed cells | `make vt-mix` |
+| Static IR drop per rail | <= 3% | 2.59% (VSS) and 1.78% (VDD) at 219.2 mW (estimate) | sign-off `ir`; own check 1.90% (VSS) and 2.17% (VDD) |
 | DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% caught in run 08; 96.7%, 90.0% with the scheduler reference (commit bfdb6db) | sign-off `mutants` |
-| Cell count | planned about 50,000; setting 100,000, and the size check holds the synthesised netlist to 1.5 times that, 150,000 cells | 69,895 after synthesis, 92,063 placed | sign-off `size`, `make vt-mix` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) | sign-off `mutants` |
+| Cell count | planned about 50,000; setting 100,000, and the size check holds the synthesised netlist to 1.5 times that, 150,000 cells | 69,895 after synthesis, 91,067 placed (6,566 hold buffers) | sign-off `size`, `make vt-mix` |
 | Die area | at most 71,100 um2, the frozen outline | 71,019 um2 (201.096 x 353.16 um) | sign-off `placement`, goal |
-| Starting utilization | 46% | frozen outline sized for 46%, 47.6% placed | `make utilization` |
+| Starting utilization | 46% | frozen outline sized for 46%, 47.5% placed | `make utilization` |
+| Hand-off views | timing models within 1 ps or 1% of the block at every port group | within 0.9 ps (setup at SS, hold at FF, both modes) | `make views` |
 
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
 flip-flops (21,256). The design was neither padded nor cut, and the
-specification's planned size was corrected. The `clk` scan chains are cut
-anew by clock leaf once the tree is built. With that, a larger hold margin
-at routing and the hold ECO, the final database holds 7,558 hold buffers,
-against 13,276 at commit 2f98f78 (runs/07_leaf_order_signoff.rst).
+specification's planned size was corrected. The final database holds 6,566
+hold buffers, against 7,558 in run 08: the route stage now repairs hold to
+5 ps instead of 15, and the ECO on the extracted wires repairs input paths
+alone to 14 ps, which sign-off reads 6 to 7 ps below the router's timer
+([runs/10_closure_trials.rst](runs/10_closure_trials.rst)). What limits each
+class of path is read in [runs/09_path_classes.rst](runs/09_path_classes.rst).
 
 RTL freeze is declared at commit 12006e6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline was frozen with it at a core of 193.536 x 348.84 um and a die of
-201.096 x 353.16 um (71,019 um2).
+201.096 x 353.16 um (71,019 um2), which the locked limits hold as a goal.
 
 Open items and known weaknesses:
 
-- Three mutants survive within the bars, each argued in
-  runs/07_leaf_order_signoff.rst: `read_crossbar.sv:132` and
-  `snapshot_staging.sv:124` change no port value, and
+- Two mutants survive within the bars, argued in section 11.4 of the
+  specification: `read_crossbar.sv:132` changes no port value, and
   `snapshot_staging.sv:268` delays drain words by a cycle where the
-  specification fixes no drain timing. The fourth survivor of run 08,
-  `gather_scheduler.sv:261`, is now caught by the testbench's reference of
-  the word scheduler. The scheduler reference is off in runs that write
-  restores, which it does not model.
-- Hold at FF has 5.6 ps of margin in sign-off, on input paths from the
-  scatter port. The flow's own extracted figure is +10.3 ps.
-- Global routing ends with 36 gcell edges over the adjusted capacity, each
-  with free tracks, which detailed routing clears (0 violations). The route
-  stage stops on detailed-route violations, not on that count.
+  specification fixes no drain timing. `snapshot_staging.sv:124` is caught
+  since the testbench's SRAM models return an unknown word after a write
+  cycle, which is stricter than the kit's model (it returns the old word) and
+  checks the specification's rule that such read data is never used.
+- The testbench's scheduler reference also models restore writes and checks
+  the send cycle of every gather beat in every run. It takes the accepted
+  scatter beats and the active slots from the testbench's own model, so a
+  fault shared by that model and the design would not show.
+- Global routing ends with 39 gcell edges over the adjusted capacity, each
+  one track over at most and with free tracks, 20 of them around the slot
+  table. Detailed routing clears them (0 violations). Padding the slot table
+  cleared them at global route but cost 16 ps of setup, so it was not kept.
+  Detours of bank read nets were not measured beyond the stage wire lengths.
+- The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
+  ECO's input margin of 14 ps covers that gap as measured on two layouts, not
+  by a model of its cause.
 - The snapshot pacing of an aligned round was measured at 18.0 cycles a
   snapshot against the 16 that the port alone allows.
 - The own routed-grid IR check takes every cell's typical-corner power at an
   input activity of 0.2 (175 mW in all), not the bench's workload, so it
   agrees with sign-off on the grid rather than on every current.
-- The project's constraints take their port budgets from the sign-off
-  command's SDC procedures (`/opt/signoff/sdc.tcl`). The hand-off SDC files are
-  written out resolved from them, and read back they gave the same worst
-  setup and hold slack (+22.4 ps and +24.1 ps at SS) as the constraints
-  themselves.
+- The hand-off models and SDC are checked for setup at SS and hold at FF
+  only. The project's constraints take their port budgets from the sign-off
+  command's SDC procedures (`/opt/signoff/sdc.tcl`); the hand-off SDC files
+  are written out resolved against the block's clock pins.
 
 ## Building and testing
 
@@ -115,7 +126,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS, the full sign-off run and the own checks (85 minutes in run 08). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every stage from synthesis to GDS, the full sign-off run and the own checks, among them the bank note, the hand-off views with their checks, the picture and the tables of the integration notes (66 minutes in run 10, once built). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
 | `make views` | Abstract LEF, Liberty models at SS and FF, netlist, SPEF, GDS and SDC in `build/views` |
 | `make place` | Synthesis to detailed placement, redone by content |
