@@ -102,7 +102,7 @@ f4    c1 with the input pass of f3     8            7            7,133  +15.4   
 The padding cleared the slot table's edges at global route, but it cost 469
 hold buffers over h1, and sign-off setup fell by 16 ps to +15.4 ps on the
 ``snap_ready`` input, so it was not kept. Without it every edge over the
-adjusted capacity has free tracks (one track over at most), detailed routing
+adjusted capacity has free tracks (39 edges over by 40 tracks), detailed routing
 ends with no violation, and the bank read path's worst stage (the column)
 keeps +135.3 ps of setup in run 09 with its longest net at 108 um. Whether
 detailed routing detoured any bank read net was not measured beyond these

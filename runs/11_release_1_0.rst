@@ -31,7 +31,7 @@ Runs 10 and 11: sign-off at the frozen outline and release 1.0
 Every stage from synthesis to GDS was built from an empty build folder (a
 first start that combined ``--record`` with ``--release`` was refused by the
 command after the layout was built, and the run went on from those stages).
-The command took 66 minutes and ended::
+The run took 66 minutes, and the command ended::
 
     PASS  mutants      2 of 2 items passed, 356 s
       note: survivor 15 (all): rtl/read_crossbar.sv:132: bit 0 of a constant inverted in
@@ -80,7 +80,7 @@ table in section 4 are read from run 11.
 ``make signoff SIGNOFF_FLAGS=--release RUN_LABEL=11`` ran on a clean checkout
 of commit a8bc149, which adds run 10's ``runs/signoff.csv`` and generated
 documents to a327746. The flow's inputs are unchanged, so no stage was built
-again and the layout is that of run 10. The command took 60 minutes and
+again and the layout is that of run 10. The run took 60 minutes, and the command
 ended::
 
     PASS  mutants      2 of 2 items passed

@@ -34,8 +34,8 @@ and checked. The layout of run 11 is that of run 10, the recorded sign-off
 of commit a327746 (`make signoff SIGNOFF_FLAGS=--record`, a clean checkout
 built from synthesis to GDS), whose figures are in `runs/signoff.csv`; the
 release run compared its own with them. Both runs are recorded in
-[runs/11_release_1_0.rst](runs/11_release_1_0.rst). Nothing is open, so there
-is no `signoff/pending` file. The design is flat, so there is no separate
+[runs/11_release_1_0.rst](runs/11_release_1_0.rst). No sign-off item is open,
+so there is no `signoff/pending` file. The known weaknesses are listed below. The design is flat, so there is no separate
 flat-timing run across levels. Timing, power and IR figures rest on the
 abstract SRAM models (typical-only Liberty, 5 mW per macro) and are
 estimates. The table gives each target against the figure of run 11.
@@ -86,9 +86,9 @@ Open items and known weaknesses:
   the send cycle of every gather beat in every run. It takes the accepted
   scatter beats and the active slots from the testbench's own model, so a
   fault shared by that model and the design would not show.
-- Global routing ends with 39 gcell edges over the adjusted capacity, each
-  one track over at most and with free tracks, 20 of them around the slot
-  table. Detailed routing clears them (0 violations). Padding the slot table
+- Global routing ends with 39 gcell edges over the adjusted capacity, by 40
+  tracks in all and each with free tracks (36 in run 08, 20 of those around
+  the slot table). Detailed routing clears them (0 violations). Padding the slot table
   cleared them at global route but cost 16 ps of setup, so it was not kept.
   Detours of bank read nets were not measured beyond the stage wire lengths.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
