@@ -184,12 +184,21 @@ OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare ben
 SIGNOFF_FLAGS ?=
 RUN_LABEL     ?= local
 
+# The times of the run's checks go to build/signoff/check_times.rst, with the
+# elapsed time of the command and of the whole target (from its start, the
+# layout stages included when they were built in this call).
+SIGNOFF_START := $(shell date +%s)
+
 signoff: gds
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	command_s=$$(( $$(date +%s) - start )); \
 	$(MAKE) --no-print-directory -k VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
 	    SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_cts.rpt \
 	    BANK_STAGE=final BANK_RUN="$(RUN_LABEL)" $(OWN_CHECKS) || status=1; \
+	$(PYTHON) scripts/check_times.py $(SIGNOFF_OUT)/report.json --run "$(RUN_LABEL)" \
+	    --command-seconds $$command_s --make-seconds $$(( $$(date +%s) - $(SIGNOFF_START) )) \
+	    -o build/signoff/check_times.rst || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
 	exit $$status
 

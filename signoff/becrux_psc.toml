@@ -6,6 +6,15 @@
 include = "signoff/becrux_psc.limits.toml"
 design  = "design.json"
 
+# Every tool run of the sign-off command may take 8 times its base time-out
+# (160 minutes). The longest tool runs are the command's single-threaded
+# constraint audits at SS, one a mode: 27 and 30 minutes (func, shift) in
+# run 11 on this machine, and 57 minutes (func) and more than 60 (shift) on
+# a slower machine of the same kind, where the default patience of 3 stopped
+# the shift audit at 60 minutes. 160 minutes is at least twice the slow
+# machine's time for each.
+patience = 8
+
 # The layout judged. CI judges the placement checks and the die-area goal
 # on the detailed placement (-D layout_stage=place_detail), and a trial
 # layout can be timed from its own folder (-D layout_dir=...). A whole run

@@ -126,7 +126,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS, the full sign-off run and the own checks, among them the bank note, the hand-off views with their checks, the picture and the tables of the integration notes (66 minutes in run 10, once built). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
+| `make signoff` | Every stage from synthesis to GDS, the full sign-off run and the own checks, among them the bank note, the hand-off views with their checks, the picture and the tables of the integration notes (run time: see the run-time line below). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
 | `make views` | Abstract LEF, Liberty models at SS and FF, netlist, SPEF, GDS and SDC in `build/views` |
 | `make place` | Synthesis to detailed placement, redone by content |
