@@ -84,7 +84,7 @@ BANK_THREADS  = $(shell taskset -c $(CHECK_CORES) nproc)
 BANK_SLACK   := $(BANK_DIR)/$(BANK_STAGE)_bank_slack_ss.rpt $(BANK_DIR)/$(BANK_STAGE)_bank_slack_ff.rpt
 
 $(BANK_DIR)/$(BANK_STAGE)_bank_slack_%.rpt: $(LAYOUT_DIR)/$(BANK_STAGE).odb $(LAYOUT_DIR)/$(BANK_STAGE).spef \
-    flow/bank_slack.tcl flow/settings.tcl $(SDC_FUNC)
+    flow/bank_slack.tcl flow/bank_stages.tcl flow/settings.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
 	@STAGE=$(BANK_STAGE) CORNER=$* REPORT=$@ taskset -c $(CHECK_CORES) laypnr -threads $(BANK_THREADS) -exit \
 	    flow/bank_slack.tcl > $(BANK_DIR)/bank_slack_$*.log 2>&1 \

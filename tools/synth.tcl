@@ -62,8 +62,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$files
+# The version field's tie cells are instantiated only here. Kept, each stays
+# a cell of its own on a net of its own, which a metal-only revision can move.
+read_rtl -top $top -define PSC_TIE_CELLS {*}$files
 link_design $top
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 
 # Clock gates that the RTL holds always open are kept all the same.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
