@@ -8,6 +8,7 @@
     "rtl/window_bank.sv",
     "rtl/gather_scheduler.sv",
     "rtl/core_registers.sv",
+    "rtl/version_tie.sv",
     "rtl/host_ahb_slave.sv",
     "rtl/synchronizer.sv",
     "rtl/host_unit.sv",

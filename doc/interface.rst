@@ -323,7 +323,10 @@ The register map is given below. Reset values are those after a core reset
 ======= ============= ====== ========== ==========================================================
 Address Name          Access Reset      Fields
 ======= ============= ====== ========== ==========================================================
-0x000   ID            RO     0x50534301 Block identifier and version
+0x000   ID            RO     0x50534302 [31:8] ``PSC`` in ASCII. [7:0] VERSION, the layout
+                                        revision, 0x01 in release 1.0 and 0x02 in 1.1. Each
+                                        later revision, all-layer or metal-only, takes the
+                                        next number
 0x004   CONTROL       RW     0x00000001 [0] COUNT_EN, counters run when 1. [1] CLEAR, write 1 to
                                         clear the four counters, reads 0
 0x008   CHUNK         RW     0x00000006 [3:0] CHUNK_LOG2, chunk length 2^CHUNK_LOG2 steps

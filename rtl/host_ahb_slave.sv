@@ -28,7 +28,8 @@ module host_ahb_slave (
     input  logic [31:0] bridge_rdata
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h5053_4301;
+    localparam logic [23:0] ID_BLOCK = 24'h50_5343;
+    localparam logic [7:0]  ID_VERSION = 8'h02;
     localparam logic [9:0]  FIRST_CORE_INDEX = 10'd1;
     localparam logic [9:0]  LAST_CORE_INDEX = 10'd10;
 
@@ -53,6 +54,18 @@ module host_ahb_slave (
     assign word_index = ahb_haddr[11:2];
     assign core_register = (word_index >= FIRST_CORE_INDEX) && (word_index <= LAST_CORE_INDEX);
     assign size_error = (ahb_hsize != 3'b010);
+
+    // ------------------------------------------------------------------------
+    // Version field
+    // ------------------------------------------------------------------------
+
+    // Each bit has a tie cell of its own, so that a metal-only revision can
+    // change any bit.
+    logic [7:0] id_version;
+
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_version
+        version_tie #(.VALUE(ID_VERSION[bit_index])) u_tie (.q(id_version[bit_index]));
+    end
 
     // ------------------------------------------------------------------------
     // Transfer control
@@ -87,7 +100,7 @@ module host_ahb_slave (
                 state <= IDLE;
                 ahb_hreadyout <= 1'b1;
                 ahb_hresp <= 1'b0;
-                ahb_hrdata <= (!ahb_hwrite && word_index == 10'd0) ? ID_VALUE : 32'd0;
+                ahb_hrdata <= (!ahb_hwrite && word_index == 10'd0) ? {ID_BLOCK, id_version} : 32'd0;
             end
         end else begin
             case (state)

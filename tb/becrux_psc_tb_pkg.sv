@@ -38,7 +38,7 @@ package becrux_psc_tb_pkg;
   localparam logic [11:0] REG_SLOT_STATUS = 12'h024;
   localparam logic [11:0] REG_PARAMS = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5053_4302;
 
   typedef logic [4095:0] page_t;
   typedef logic [2303:0] record_t;
