@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] bank_stages.tcl]
 
 set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
@@ -79,21 +80,21 @@ proc endpoint_cells {from to} {
 
 # ---------------------------------------------------------------- common stages
 # Every bank's word passes the same assembly slots and gather output
-# registers, so these two stages are timed once.
-set column_cells [get_cells {u_read_crossbar.g_lane*.*_word*}]
-set slot_cells   [get_cells {u_assembly_buffer.g_beat*.g_lane*.word*}]
-set output_cells [get_cells {u_assembly_buffer.gather_data*}]
-set gather_ports [get_ports {gather_data* gather_valid gather_beat* gather_desc* gather_step*}]
-foreach group {column_cells slot_cells output_cells gather_ports} {
-    if {[llength [set $group]] == 0} { error "bank_slack: $group matches nothing" }
+# registers, so the stages from the slots on are timed once.
+foreach group {column slot output gather} {
+    set read_cells($group) [bank_read_group $group]
+    if {[llength $read_cells($group)] == 0} { error "bank_slack: read group $group matches nothing" }
 }
-set slot_slack   [worst $slot_cells $output_cells]
-set port_slack   [worst $output_cells $gather_ports]
+foreach read_stage {slot port} {
+    lassign [bank_stage_groups $read_stage] from to
+    set common_slack($read_stage) [worst $read_cells($from) $read_cells($to)]
+}
 
 # ---------------------------------------------------------------- banks
 # The word is registered beside the bank and again in the column mux, so
-# the path is timed stage by stage: macro to the bank port register, that
-# register to the column register, and the column to the assembly slot.
+# the path is timed stage by stage. The centre stage of a bank starts at
+# the column registers that its port registers reach.
+set stage_names [lmap {name from to} $bank_read_stages {set name}]
 set out [open $report.part w]
 puts $out [format "%-12s %s" stage $stage]
 puts $out [format "%-12s %s" corner [string toupper $corner]]
@@ -101,21 +102,28 @@ puts $out [format "%-12s %s" check $check]
 puts $out [format "%-12s %s" parasitics $spef]
 puts $out [format "%-12s %s" clocks propagated]
 puts $out [format "%-12s %s" unannotated "$unannotated drivers without a load"]
-puts $out [format "%-5s %10s %10s %10s %10s %10s %10s" bank macro column centre slot port worst]
+puts $out [format "%-5s[string repeat { %10s} [llength $stage_names]] %10s" bank {*}$stage_names worst]
 
 set bank 0
-while {[set macro [get_cells -quiet "g_bank\\\[$bank\\\].u_state_bank.u_macro"]] ne {}} {
-    set port_cells [get_cells "g_bank\\\[$bank\\\].u_bank_port.read_data*"]
-    if {$port_cells eq {}} { error "bank_slack: bank $bank has no port register" }
-    set columns    [endpoint_cells $port_cells $column_cells]
+while {[set read_cells(macro) [bank_read_group macro $bank]] ne {}} {
+    set read_cells(port) [bank_read_group port $bank]
+    if {$read_cells(port) eq {}} { error "bank_slack: bank $bank has no port register" }
+    set columns [endpoint_cells $read_cells(port) $read_cells(column)]
 
-    set macro_slack  [worst $macro $port_cells]
-    set column_slack [worst $port_cells $column_cells]
-    set centre_slack [expr {$columns eq {} ? "" : [worst $columns $slot_cells]}]
-    set stages [list $macro_slack $column_slack $centre_slack $slot_slack $port_slack]
+    set stages {}
+    foreach read_stage $stage_names {
+        lassign [bank_stage_groups $read_stage] from to
+        if {[info exists common_slack($read_stage)]} {
+            lappend stages $common_slack($read_stage)
+        } elseif {$from eq "column"} {
+            lappend stages [expr {$columns eq {} ? "" : [worst $columns $read_cells($to)]}]
+        } else {
+            lappend stages [worst $read_cells($from) $read_cells($to)]
+        }
+    }
     if {"" in $stages} { error "bank_slack: bank $bank has a stage with no path ($stages)" }
 
-    puts $out [format "%-5d %10s %10s %10s %10s %10s %10.1f" $bank {*}$stages [tcl::mathfunc::min {*}$stages]]
+    puts $out [format "%-5d[string repeat { %10s} [llength $stages]] %10.1f" $bank {*}$stages [tcl::mathfunc::min {*}$stages]]
     incr bank
 }
 close $out

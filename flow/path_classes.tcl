@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]
+source [file join [file dirname [info script]] bank_stages.tcl]
 
 # The slow corner gives setup and the fast corner hold, one corner a session,
 # so that every scene sees exactly one set of delays and one SPEF.
@@ -212,20 +213,13 @@ if {$corner eq "SS"} {
     end_table   $out_dir/setup_func_SS.tsv   max func
 
     # Bank read path stage by stage, over every bank, as bank_slack.tcl
-    # splits it, and the gather port's two common stages
-    set macro_pins  [get_pins -of_objects [get_cells {g_bank*.u_state_bank.u_macro}] -filter "direction == output"]
-    set port_cells  [get_cells {g_bank*.u_bank_port.read_data*}]
-    set column_cells [get_cells {u_read_crossbar.g_lane*.*_word*}]
-    set slot_cells  [get_cells {u_assembly_buffer.g_beat*.g_lane*.word*}]
-    set output_cells [get_cells {u_assembly_buffer.gather_data*}]
-    set gather_ports [get_ports {gather_data* gather_valid gather_beat* gather_desc* gather_step*}]
-    set stages [list \
-        macro  $macro_pins   [get_pins -of_objects $port_cells -filter "name == D"] \
-        column $port_cells   [get_pins -of_objects $column_cells -filter "name == D"] \
-        centre $column_cells [get_pins -of_objects $slot_cells -filter "name == D"] \
-        slot   $slot_cells   [get_pins -of_objects $output_cells -filter "name == D"] \
-        port   $output_cells $gather_ports]
-    foreach {stage from to} $stages {
+    # splits it. The macros start at their output pins and registers end at
+    # their D pins.
+    foreach {stage from_group to_group} $bank_read_stages {
+        set from [bank_read_group $from_group]
+        set to   [bank_read_group $to_group]
+        if {$from_group eq "macro"} { set from [get_pins -of_objects $from -filter "direction == output"] }
+        if {$to_group ne "gather"}  { set to [get_pins -of_objects $to -filter "name == D"] }
         if {$from eq {} || $to eq {}} { error "path_classes: bank read stage $stage has no pins" }
         worst_paths $out_dir/bank_${stage}_SS.json max func 1 -from $from -to $to
     }
