@@ -288,16 +288,15 @@ derate of the constraints, and early arrivals the 5% early derate.
 7.2 Port registers
 ------------------
 
-The port budgets count from the clock arrival at the port registers, the
-registers that a port with a budget reaches through logic alone. The
-constraints find the mean arrival with the sign-off SDC procedures (column
-"Budget mean") and name one port register's clock pin as the reference of
-every budget of that clock. The timer then counts the maximum delays from the
-late arrival at that pin and the minimum delays from its early arrival.
-Skew is the largest distance of a port register's late arrival from the
-late mean. The procedures' mean lies below the late mean, but the late
-arrival at the reference pin lies close to it, so the setup budgets count in
-effect from the late mean.
+Port registers are the registers that a port with a budget reaches through
+logic alone. The port budgets of a clock count from one reference clock pin,
+which the constraints choose with the sign-off SDC procedures. These take the
+middle of the early and the late arrival at every register and SRAM clock
+pin of the clock, average the middles (column "Budget mean"), and name the
+register clock pin whose middle lies nearest the average as the reference.
+The timer then counts the maximum delays from the late arrival at that pin
+and the minimum delays from its early arrival. Skew is the largest distance
+of a port register's late arrival from their late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
@@ -313,6 +312,43 @@ effect from the late mean.
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
 
 .. generated tables end
+
+The budget mean lies below the late mean of the port registers because it is
+the middle of early and late arrivals, not a late arrival. The following
+table goes from the one to the other in four steps, each the difference of
+two means measured in the same session. "SRAM pins" takes out the 22 SRAM
+clock pins, which the procedures average in the router's session but not in
+sign-off. "Port registers" moves from the middle of all registers to that of
+the port registers. The last two steps make up half the spread between the
+early and the late arrivals of the port registers. "Capacitance ranges" is
+the part that remains with the derates set to 1, because the Liberty views
+give each clock pin a range of input capacitance and the timer loads early
+arrivals with its low end and late arrivals with its high end. "Derates" is
+the part that the 5% early and late derates of the constraints add.
+
+.. generated tables begin: scripts/integration_figures.py arrival-gap
+
+.. table:: From the budget mean to the late mean of the port registers in ps, run 11, commit a8bc149
+
+   ======== ====== =========== ========= ============== ================== ======= =========
+   Clock    Corner Budget mean SRAM pins Port registers Capacitance ranges Derates Late mean
+   ======== ====== =========== ========= ============== ================== ======= =========
+   ``clk``  SS     256.8       0.0       -0.7           +7.5               +12.8   276.4
+   ``clk``  FF     171.6       0.0       -0.8           +4.2               +8.5    183.5
+   ``hclk`` SS     95.2        0.0       +0.2           +2.3               +4.8    102.5
+   ``hclk`` FF     59.5        0.0       +0.1           +1.1               +3.0    63.7
+   ======== ====== =========== ========= ============== ================== ======= =========
+
+.. generated tables end
+
+The tile integrator must therefore count setup budgets from the late arrival
+at the reference pin (column "Reference, late", close to the late mean of
+the port registers) and hold budgets from its early arrival at FF (column
+"Reference, early"), and must not take the budget mean for either. A
+neighbour whose late clock arrival is placed at the budget mean launches
+earlier than the block assumes by the sum of the last two steps. That gains as much setup, but the neighbour's early arrival then lies
+about as far before the reference's early arrival, so the neighbour must
+keep that much hold margin on its outputs.
 
 The reference pins are listed below. The hand-off SDC files are written at
 SS and name the SS pins, so a tile that reads them at FF counts from the SS
@@ -335,10 +371,11 @@ pin.
 
 To meet the budgets as given, the tile must clock the neighbours' port
 registers at the block's reference arrival, which means feeding the block's
-``clk`` pin earlier than those registers by that arrival. Sign-off holds the
-port registers within 5% of the period of their mean (45.5 ps on ``clk``,
-62.5 ps on ``hclk``). Run 11 read 18.0 ps on ``clk`` and 1.3 ps on ``hclk``
-at SS there.
+``clk`` pin earlier than those registers by that arrival. Sign-off averages
+the same middles, over the registers alone and on its own extraction, and
+holds the middle of every port register within 5% of the period of that mean
+(45.5 ps on ``clk``, 62.5 ps on ``hclk``). Run 11 read 18.0 ps on ``clk`` and
+1.3 ps on ``hclk`` at SS there.
 
 8 Port budgets
 ==============
@@ -489,20 +526,36 @@ others. No chain ends on the first stage of a synchronizer.
 ``make views`` (``scripts/views.mk``) writes the hand-off views into
 ``build/views`` from the final database and reads each timing model back,
 and ``make check-views`` repeats that check alone. ``make layout`` writes
-the views after the GDS. The views are listed below.
+the views after the GDS. The views of each release that the integrator
+takes are committed in the folder ``views/`` of the repository. ``make
+views-commit`` builds and checks the views and copies these into
+``views/``, and sign-off's ``rebuilt`` check fails unless each committed
+view equals the one just built from the final layout. The netlist, SPEF and
+GDS stay build products. The views are listed below.
 
-============================== ========================================================
-File                           Contents
-============================== ========================================================
-``becrux_psc.lef``             Abstract: outline, pins, obstructions, supply straps
-``becrux_psc_SS.lib``          Timing model at SS, 0.63 V, 100 C, functional mode
-``becrux_psc_FF.lib``          Timing model at FF, 0.77 V, 0 C, functional mode
-``becrux_psc.v``               Final netlist
-``becrux_psc.spef``            Extracted wires of the final database
-``becrux_psc.gds``             Final GDS. The SRAM cells are empty
-``becrux_psc_func.sdc``        Functional constraints with the budgets resolved
-``becrux_psc_shift.sdc``       Shift constraints with the budgets resolved
-============================== ========================================================
+============================== ========= ========================================================
+File                           In views/ Contents
+============================== ========= ========================================================
+``becrux_psc.lef``             yes       Abstract: outline, pins, obstructions, supply straps
+``becrux_psc_SS.lib``          yes       Timing model at SS, 0.63 V, 100 C, functional mode
+``becrux_psc_FF.lib``          yes       Timing model at FF, 0.77 V, 0 C, functional mode
+``becrux_psc_func.sdc``        yes       Functional constraints with the budgets resolved
+``becrux_psc_shift.sdc``       yes       Shift constraints with the budgets resolved
+``becrux_psc_stub.v``          yes       Port stub: the block's ports, directions and widths
+``becrux_psc.v``               no        Final netlist
+``becrux_psc.spef``            no        Extracted wires of the final database
+``becrux_psc.gds``             no        Final GDS. The SRAM cells are empty
+============================== ========= ========================================================
+
+Each committed view opens with a comment that names the release (for
+example ``Becrux-PSC release 1.1``) and the make target and script that
+wrote it. The release is set once, by ``RELEASE`` in ``scripts/views.mk``.
+The views hold no date, host name or build path, so a rebuild from the same
+layout gives equal files. The first line that the router writes into the
+abstract and the timing models names the writer and its version, and is
+replaced by the release comment. The port stub is written from the final
+netlist by ``scripts/port_stub.py``, which stops unless every port bit has
+a pin of the same direction in the final DEF and every signal pin a port.
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without their driving cells, because the tile adds

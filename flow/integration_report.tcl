@@ -125,20 +125,28 @@ foreach inst [$block getInsts] {
 
 section clock_sinks {clock kind sinks min_ps mean_ps max_ps early_mean_ps}
 foreach clock {clk hclk} {
+    set falling [llength [all_registers -fall_clock [get_clocks $clock] -clock_pins -edge_triggered]]
+    if {$falling > 0} { error "integration_report: $falling registers take the falling edge of $clock" }
     foreach kind {registers srams} {
         set late_arrivals($kind)  {}
         set early_arrivals($kind) {}
+        set sink_pins($clock,$kind) {}
     }
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
         set name [plain [get_full_name $pin]]
         set kind [expr {[file dirname $name] in $macro_names ? "srams" : "registers"}]
         set arrival [late_arrival $pin]
+        set early [get_property $pin arrival_min_rise]
         if {$kind eq "registers"} {
             set register_arrival($name) $arrival
             set register_clock($name) $clock
+            set register_pin($name) $pin
         }
+        set sink_late($name) $arrival
+        set sink_early($name) $early
+        lappend sink_pins($clock,$kind) $pin
         lappend late_arrivals($kind) $arrival
-        lappend early_arrivals($kind) [get_property $pin arrival_min_rise]
+        lappend early_arrivals($kind) $early
     }
     if {$late_arrivals(registers) eq {}} { error "integration_report: no registers on $clock" }
     foreach kind {registers srams} {
@@ -239,10 +247,12 @@ foreach name $reached {
 section port_registers {clock registers mean_ps min_ps max_ps skew_ps budget_mean_ps reference_ps reference_early_ps reference_pin}
 foreach clock {clk hclk} {
     set arrivals {}
+    set sink_pins($clock,ports) {}
     foreach name $reached {
         set pin "$name/CLK"
         if {[info exists register_clock($pin)] && $register_clock($pin) eq $clock} {
             lappend arrivals $register_arrival($pin)
+            lappend sink_pins($clock,ports) $register_pin($pin)
         }
     }
     if {$arrivals eq {}} { error "integration_report: no port registers on $clock" }
@@ -251,6 +261,7 @@ foreach clock {clk hclk} {
 
     # The budgets count from the reference pin that the constraints chose
     set budget_mean [mean_clock_arrival $clock]
+    set budget($clock) $budget_mean
     set outside [at_mean_arrival $clock]
     set index [lsearch -exact $outside -reference_pin]
     if {$index < 0} { error "integration_report: the constraints give $clock no reference pin ($outside)" }
@@ -328,6 +339,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr flop_total $flops
 }
 puts "integration_report: $scan_chains chains, $flop_total flops"
+
+# ---------------------------------------------------------------- arrival groups
+# Mean arrivals of each group of clock pins, with the derates of the
+# constraints and without them. The budget group holds the pins whose middle
+# arrivals the budget mean averages, the SRAMs' included. Taking the derates
+# off retimes the whole session, so this step comes last.
+proc mean_of {names values} {
+    upvar $values value
+    set total 0.0
+    foreach name $names { set total [expr {$total + $value($name)}] }
+    return [expr {$total / [llength $names]}]
+}
+
+proc two {value} {
+    return [format %.2f $value]
+}
+
+set groups {budget registers ports}
+foreach clock {clk hclk} {
+    set sink_pins($clock,budget) [concat $sink_pins($clock,registers) $sink_pins($clock,srams)]
+    foreach group $groups {
+        set names($clock,$group) [lmap pin $sink_pins($clock,$group) { plain [get_full_name $pin] }]
+    }
+    set middle [expr {([mean_of $names($clock,budget) sink_late] + [mean_of $names($clock,budget) sink_early]) / 2}]
+    if {abs($middle - $budget($clock)) > 0.05} {
+        error "integration_report: the budget mean of $clock ([two $budget($clock)] ps) is not the middle arrival of its [llength $names($clock,budget)] register and SRAM clock pins ([two $middle] ps)"
+    }
+}
+
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+foreach clock {clk hclk} {
+    foreach pin $sink_pins($clock,budget) {
+        set name [plain [get_full_name $pin]]
+        set nominal_late($name)  [late_arrival $pin]
+        set nominal_early($name) [get_property $pin arrival_min_rise]
+    }
+}
+
+section arrival_groups {clock group pins late_ps early_ps nominal_late_ps nominal_early_ps}
+foreach clock {clk hclk} {
+    foreach group $groups {
+        row $clock $group [llength $names($clock,$group)] \
+            [two [mean_of $names($clock,$group) sink_late]] [two [mean_of $names($clock,$group) sink_early]] \
+            [two [mean_of $names($clock,$group) nominal_late]] [two [mean_of $names($clock,$group) nominal_early]]
+    }
+}
 
 close $report
 file rename -force $report_path.partial $report_path

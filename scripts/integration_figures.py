@@ -24,6 +24,7 @@ SECTIONS = {
     "port_registers": ["clock", "registers", "mean_ps", "min_ps", "max_ps", "skew_ps", "budget_mean_ps",
                        "reference_ps", "reference_early_ps", "reference_pin"],
     "port_paths": ["budget_inputs", "budget_outputs", "cells_reached", "macros_reached"],
+    "arrival_groups": ["clock", "group", "pins", "late_ps", "early_ps", "nominal_late_ps", "nominal_early_ps"],
     "scan_chains": ["chain", "clock", "flops", "inverters", "scan_out", "first", "last"],
 }
 # Sections that do not depend on the corner and must agree between reports
@@ -188,6 +189,38 @@ def port_register_table(reports, source):
                   "Reference, late", "Reference, early"], rows)
 
 
+def step(value):
+    return "0.0" if abs(value) < 0.05 else f"{value:+.1f}"
+
+
+def gap_table(reports, source):
+    rows = []
+    for clock in ("clk", "hclk"):
+        for corner in CORNERS:
+            ports = row_of(reports[corner]["port_registers"], clock=clock)
+            groups = {name: row_of(reports[corner]["arrival_groups"], clock=clock, group=name)
+                      for name in ("budget", "registers", "ports")}
+            late = {name: float(row["late_ps"]) for name, row in groups.items()}
+            early = {name: float(row["early_ps"]) for name, row in groups.items()}
+            middle = {name: (late[name] + early[name]) / 2 for name in groups}
+            budget = float(ports["budget_mean_ps"])
+            if abs(middle["budget"] - budget) > 0.06:
+                fail(f"the budget mean of {clock} at {corner} ({budget} ps) is not the middle arrival of its "
+                     f"{groups['budget']['pins']} clock pins ({middle['budget']:.2f} ps)")
+            if abs(late["ports"] - float(ports["mean_ps"])) > 0.06:
+                fail(f"the port registers of {clock} at {corner} have two late means, {ports['mean_ps']} and "
+                     f"{late['ports']:.2f} ps")
+            nominal = float(groups["ports"]["nominal_late_ps"]) - float(groups["ports"]["nominal_early_ps"])
+            # Each step is taken between rounded points, so that a row adds up as printed
+            points = [round(value, 1) for value in (budget, middle["registers"], middle["ports"],
+                                                    middle["ports"] + nominal / 2, float(ports["mean_ps"]))]
+            steps = [step(high - low) for low, high in zip(points, points[1:])]
+            rows.append([f"``{clock}``", corner, number(points[0]), *steps, number(points[-1])])
+    return table(f"From the budget mean to the late mean of the port registers in ps, {source}",
+                 ["Clock", "Corner", "Budget mean", "SRAM pins", "Port registers", "Capacitance ranges", "Derates",
+                  "Late mean"], rows)
+
+
 def reference_table(reports, source):
     rows = []
     for clock in ("clk", "hclk"):
@@ -287,6 +320,7 @@ def main():
         "ports": port_table(reports["SS"], source),
         "clocks": clock_table(reports, source),
         "port-registers": port_register_table(reports, source),
+        "arrival-gap": gap_table(reports, source),
         "references": reference_table(reports, source),
         "scan": scan_table(reports["SS"], source),
     }
