@@ -16,7 +16,7 @@ PYTHON     ?= python3
 SIGNOFF_OUT := build/signoff/becrux_psc
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture integration-notes model bench ci FORCE
+.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture integration-notes spare-note model bench ci FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(HASH_DIR)/%.inputs
 
@@ -86,7 +86,8 @@ ir-compare: $(LAYOUT_DIR)/ir_routed.rpt
 	$(PYTHON) scripts/ir_compare.py drop --own $< --signoff $(SIGNOFF_OUT)/report.json
 
 # ---------------------------------------------------------------- placement
-$(HASH_DIR)/place_global.inputs: flow/place_global.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/pdn.odb
+$(HASH_DIR)/spares.inputs:       flow/spares.tcl       $(SETTINGS) $(LAYOUT_DIR)/pdn.odb
+$(HASH_DIR)/place_global.inputs: flow/place_global.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/spares.odb
 $(HASH_DIR)/scan_stitch.inputs:  flow/scan_stitch.tcl  flow/scan_procs.tcl $(SETTINGS) $(LAYOUT_DIR)/place_global.odb
 $(HASH_DIR)/place_detail.inputs: flow/place_detail.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/scan_stitch.odb
 
@@ -180,7 +181,7 @@ layout: gds picture views
 # The own checks run even when the command fails, and either failing fails
 # the target. The bench runs ahead of the bank note, which reads its logs.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes
+OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes spare-note
 SIGNOFF_FLAGS ?=
 RUN_LABEL     ?= local
 
@@ -218,6 +219,16 @@ doc/layout.png: $(LAYOUT_DIR)/final.gds scripts/layout_picture.py
 	$(PYTHON_KLAYOUT) scripts/layout_picture.py $< --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	    -o $@ > $(LAYOUT_DIR)/picture.log 2>&1 || { cat $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------- spare cells
+# Count, share and reach of the spare cells and the version ties, into the
+# table that the specification includes.
+SPARE_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+
+spare-note: $(LAYOUT_DIR)/final.def scripts/spare_reach.py
+	$(PYTHON) scripts/spare_reach.py $< $(SPARE_LEFS) --run "$(RUN_LABEL)" --commit $$(git rev-parse --short HEAD) \
+	    -o doc/spare_cells.rst
 
 # ---------------------------------------------------------------- integration notes
 # The tables of doc/integration.rst that come from the final database, one

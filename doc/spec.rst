@@ -550,6 +550,83 @@ The macros block M1 to M4, so the east pins reach the centre over the east
 column on M5 to M7. The 1,342 east pins use about a quarter of the M6 tracks
 over the east column.
 
+8.4 Spare cells
+---------------
+
+One layout serves all 48 tile instances, so a functional fix found after
+hand-off must be possible in metal and vias alone. Islands of spare cells are
+spread over the standard-cell rows for that purpose. A late fix in this block
+is expected to be a changed enable or select term in a unit's control, a
+register field on the core or AHB side, a sticky status flag with its clear,
+or a delay or re-buffer on a path. Each island holds the cells for one such
+fix, as the following table shows.
+
+======== ============= ===== ==============================================
+Kind     Cell          Count Use in a fix
+======== ============= ===== ==============================================
+dff      DFFHQNx1      2     Register field bit, sticky flag, delay stage
+nand     NAND2x1       2     Enable and select terms
+nor      NOR2x1        2     Enable and select terms, flag clear
+aoi22    AOI22x1       1     Two-way select
+oai22    OAI22x1       1     Two-way select of inverted terms
+aoi21    AOI21x1       1     Flag set-or-hold term
+oai21    OAI21x1       1     Flag hold-and-clear term
+xor      XOR2x1        1     Compare or toggle
+inv      INVx2         2     Polarity
+buf      BUFx4f        2     Re-buffer or delay
+tielo    TIELOx1       1     Ties the island's spare inputs low
+tiehi    TIEHIx1       1     Constant 1 for a fix or a version bit
+======== ============= ===== ==============================================
+
+An island is 17 cells in two rows, about 3.9 um long and 2.07 um2 in area. The
+cells are RVT, the lowest-leakage flavour, because they switch never until a
+fix uses them. A fix on a path with little slack cannot change a cell's
+threshold in metal, so it uses the spare buffers instead.
+
+The islands stand on a regular grid over the core, with a pitch of 21.6 um
+(400 sites) across and 24.3 um (90 rows) up, and a grid point in the middle of
+each pitch. A grid point whose island would come within 1 um of a macro's halo
+or of a bank register strip is moved along its row by up to a quarter pitch,
+and dropped if that does not clear it. The bank register strip is the 12 um
+beside a bank's pin edge that holds the bank's registers and the start of its
+read and write wiring toward the crossbars (section 8.2). The east pin strip
+lies outside the rows. The islands are placed and fixed before global
+placement, so that the placer, the clock tree and every repair work around
+them.
+
+Every spare instance is named ``spare_<island>_<kind>_<n>``, where the island
+is named by its grid column and row (``x03y05``), and is marked don't-touch, the
+flops from the clock tree on. Every spare input of an island is tied to the
+island's TIELO cell on the net ``spare_<island>_lo``, so no spare switches. Spare
+outputs and the TIEHI output are left open. The spare flops have their data
+input tied low and their clock pin on the root of ``clk`` before the tree is
+built, so the tree builder balances them as ungated sinks and a fix that uses
+one needs no change to the tree. A fix on the AHB side moves the flop's clock
+pin onto the nearest ``hclk`` leaf net instead. The spare flops are on no scan
+chain. A fix that uses one therefore leaves that flop out of scan test, and its
+function is covered by the testbench and by the equivalence check of the
+revision.
+
+The count, share and reach of the spares in the released layout are generated
+from its final DEF by ``scripts/spare_reach.py`` into ``doc/spare_cells.rst``,
+which names the run. The reach of a kind is the largest Manhattan distance from
+a point of the standard-cell rows to the nearest spare cell of that kind. It is
+largest in the window channel between the west bank column and the window
+column, whose rows hold the bank registers and no island.
+
+.. include:: spare_cells.rst
+
+8.5 Version field
+-----------------
+
+The ID register's version field (bits [7:0], interface specification) numbers
+the layout revisions of the block. Release 1.0 reads 0x01 and release 1.1 reads
+0x02, and every later revision, all-layer or metal-only, takes the next number.
+Each bit is driven by a tie cell of its own, which synthesis and the layout
+keep, and which the placer puts beside the gate that reads the bit. A
+metal-only revision changes a bit by moving that reader's pin onto a tie cell
+of the other value, such as the nearest island's TIELO or TIEHI.
+
 9 Power grid
 ============
 

@@ -128,6 +128,17 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
 
+# ---------------------------------------------------------------- spare flops
+# The spare flops are sinks of the tree now and stay out of every repair.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops fixed"
+
 # ---------------------------------------------------------------- repair
 # The scan enable is held by case analysis in the functional mode, so its
 # tree is repaired with the ports under case analysis.
@@ -144,6 +155,7 @@ while 1 {
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match BUF* $name] && ![string match HB* $name]} continue
+        if {[$inst isDoNotTouch]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL"} {
             set loads [llength [$net getBTerms]]

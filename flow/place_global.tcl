@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $layout_dir/pdn.odb
+read_db $layout_dir/spares.odb
 foreach lib $slow_libs { read_liberty $lib }
 read_sdc $sdc_func
 

@@ -67,6 +67,26 @@ set scan_pattern      {^SDFHx([1234])_ASAP7_75t_(L|R|SL)$}
 set scan_chains       32
 set shift_chain       31
 
+# ---------------------------------------------------------------- spares
+# One island of spare cells on each grid point clear of the macros and the
+# bank register strips. Each kind, its cell and its count in an island.
+set spare_pitch_x     21.6
+set spare_pitch_y     24.3
+set spare_margin      1.0
+set spare_mix {
+    {dff   DFFHQNx1_ASAP7_75t_R 2}
+    {nand  NAND2x1_ASAP7_75t_R  2}
+    {nor   NOR2x1_ASAP7_75t_R   2}
+    {aoi22 AOI22x1_ASAP7_75t_R  1}
+    {oai22 OAI22x1_ASAP7_75t_R  1}
+    {aoi21 AOI21x1_ASAP7_75t_R  1}
+    {oai21 OAI21x1_ASAP7_75t_R  1}
+    {xor   XOR2x1_ASAP7_75t_R   1}
+    {inv   INVx2_ASAP7_75t_R    2}
+    {buf   BUFx4f_ASAP7_75t_R   2}
+    {tielo TIELOx1_ASAP7_75t_R  1}
+    {tiehi TIEHIx1_ASAP7_75t_R  1}
+}
 # ---------------------------------------------------------------- layers
 set signal_layers     M1-M7
 set min_signal_layer  M2
