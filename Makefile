@@ -190,7 +190,7 @@ RUN_LABEL     ?= local
 # layout stages included when they were built in this call).
 SIGNOFF_START := $(shell date +%s)
 
-signoff: gds
+signoff: gds views-files
 	@status=0; start=$$(date +%s); \
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	command_s=$$(( $$(date +%s) - start )); \

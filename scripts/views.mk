@@ -13,9 +13,15 @@ VIEWS_RUN      := $(VIEWS_DIR)/run
 VIEW_NAME      := becrux_psc
 SIGNOFF_CONFIG := signoff/becrux_psc.toml
 VIEWS_TIMEOUT  ?= 900
+RELEASE        := 1.1
+COMMITTED_DIR  := views
 export VIEWS_DIR
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME), .lef _SS.lib _FF.lib .v .spef .gds _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME), .lef _SS.lib _FF.lib .v .spef .gds _func.sdc _shift.sdc _stub.v)
+
+# The views that the tile's integrator takes from the repository. The
+# netlist, SPEF and GDS stay build products.
+COMMITTED_VIEWS := $(addprefix $(VIEW_NAME), .lef _SS.lib _FF.lib _func.sdc _shift.sdc _stub.v)
 
 # Port slacks from the models alone, and from the broken copies that the
 # check must refuse
@@ -27,10 +33,18 @@ BLOCK_SLACKS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_RUN)/block_$(mode)_SS.sla
 CHECK_ABSTRACT = $(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def --settings $(SETTINGS) --config $(SIGNOFF_CONFIG)
 CHECK_MODELS   = $(PYTHON) scripts/check_model_timing.py compare $(VIEWS_DIR) --run $(VIEWS_RUN)
 
-.PHONY: views check-views
+.PHONY: views check-views views-files views-commit
 
 views: $(VIEWS) $(BLOCK_SLACKS) $(MODEL_SLACKS) $(FAULT_SLACKS)
 	$(check_views)
+
+# The views alone, which the sign-off run compares with the committed ones
+views-files: $(VIEWS)
+
+# Only views that passed their checks are copied.
+views-commit: views
+	@mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
 
 check-views: $(BLOCK_SLACKS) $(MODEL_SLACKS) $(FAULT_SLACKS)
 	$(check_views)
@@ -63,11 +77,25 @@ define must_fail
 	echo "refused, as it must be: $(1)"; grep -E '^FAIL' $(VIEWS_RUN)/fault.log | head -3 | sed 's/^/    /'
 endef
 
+# ---------------------------------------------------------------- release header
+# Every view opens with the release and its generator, and holds no date,
+# host or build path, so that a rebuild from the same layout is equal to
+# the committed copy. The release file changes only with RELEASE.
+STAMP = $(PYTHON) scripts/view_stamp.py --release $(RELEASE) --target views \
+    --forbid $(VIEWS_DIR) --forbid $(abspath $(VIEWS_DIR)) --forbid $(CURDIR)
+RELEASE_FILE := $(VIEWS_RUN)/release
+
+$(RELEASE_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(RELEASE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ---------------------------------------------------------------- router sessions
 # The extracted wires come out of the same stage as the final checkpoint.
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb ;
 
-VIEW_INPUTS := flow/views.tcl flow/feed_points.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+VIEW_INPUTS := flow/views.tcl flow/feed_points.tcl $(SETTINGS) $(SDC_FUNC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef \
+    scripts/view_stamp.py $(RELEASE_FILE)
 
 # One session a corner, so that no corner's delays leak into the other's model
 define view_session
@@ -78,9 +106,11 @@ endef
 
 $(VIEWS_DIR)/$(VIEW_NAME)_SS.lib $(VIEWS_DIR)/$(VIEW_NAME).lef &: $(VIEW_INPUTS)
 	$(call view_session,SS)
+	@$(STAMP) --script flow/views.tcl $(VIEWS_DIR)/$(VIEW_NAME)_SS.lib $(VIEWS_DIR)/$(VIEW_NAME).lef
 
 $(VIEWS_DIR)/$(VIEW_NAME)_FF.lib: $(VIEW_INPUTS)
 	$(call view_session,FF)
+	@$(STAMP) --script flow/views.tcl $@
 
 # ---------------------------------------------------------------- copies
 $(VIEWS_DIR)/$(VIEW_NAME).v: $(LAYOUT_DIR)/final.v
@@ -94,6 +124,15 @@ $(VIEWS_DIR)/$(VIEW_NAME).spef: $(LAYOUT_DIR)/final.spef
 $(VIEWS_DIR)/$(VIEW_NAME).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---------------------------------------------------------------- port stub
+# The ports of the final netlist, which must agree with the pins of the DEF
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb ;
+
+$(VIEWS_DIR)/$(VIEW_NAME)_stub.v: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def scripts/port_stub.py scripts/view_stamp.py $(RELEASE_FILE)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/port_stub.py $< --def $(LAYOUT_DIR)/final.def -o $@
+	@$(STAMP) --script scripts/port_stub.py $@
 
 # ---------------------------------------------------------------- constraints
 # Each mode is timed on the block at both corners. The SS session gives the
@@ -112,6 +151,7 @@ define handoff_sdc
 	$(PYTHON) flow/views_sdc.py --mode $(1) \
 	    --slow-sdc $(VIEWS_RUN)/$(VIEW_NAME)_$(1)_SS.sdc --slow-arrivals $(VIEWS_RUN)/arrivals_$(1)_SS.txt \
 	    --fast-sdc $(VIEWS_RUN)/$(VIEW_NAME)_$(1)_FF.sdc --fast-arrivals $(VIEWS_RUN)/arrivals_$(1)_FF.txt -o $@
+	@$(STAMP) --script "flow/views_sdc.tcl and flow/views_sdc.py" $@
 endef
 
 $(VIEWS_RUN)/arrivals_func_%.txt $(VIEWS_RUN)/block_func_%.slack $(VIEWS_RUN)/$(VIEW_NAME)_func_%.sdc: $(SDC_FUNC) $(SDC_VIEW_INPUTS)
@@ -120,10 +160,10 @@ $(VIEWS_RUN)/arrivals_func_%.txt $(VIEWS_RUN)/block_func_%.slack $(VIEWS_RUN)/$(
 $(VIEWS_RUN)/arrivals_shift_%.txt $(VIEWS_RUN)/block_shift_%.slack $(VIEWS_RUN)/$(VIEW_NAME)_shift_%.sdc: $(SDC_SHIFT) $(SDC_VIEW_INPUTS)
 	$(call sdc_session,shift,$*)
 
-$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(VIEWS_RUN)/arrivals_func_SS.txt $(VIEWS_RUN)/arrivals_func_FF.txt flow/views_sdc.py
+$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(VIEWS_RUN)/arrivals_func_SS.txt $(VIEWS_RUN)/arrivals_func_FF.txt flow/views_sdc.py scripts/view_stamp.py $(RELEASE_FILE)
 	$(call handoff_sdc,func)
 
-$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: $(VIEWS_RUN)/arrivals_shift_SS.txt $(VIEWS_RUN)/arrivals_shift_FF.txt flow/views_sdc.py
+$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: $(VIEWS_RUN)/arrivals_shift_SS.txt $(VIEWS_RUN)/arrivals_shift_FF.txt flow/views_sdc.py scripts/view_stamp.py $(RELEASE_FILE)
 	$(call handoff_sdc,shift)
 
 # ---------------------------------------------------------------- model timing

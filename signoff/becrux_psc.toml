@@ -233,3 +233,31 @@ sources.VSS = [
     ["M9",  195.160,  302.000], ["M9",  195.160,  306.000], ["M9",  195.160,  344.000], ["M9",  195.160,  348.000],
     ["M9",  195.160,  352.000]
 ]
+
+# ---------------------------------------------------------------- rebuilt
+
+# The integrator's views of the release, committed by make views-commit
+
+[[rebuilt]]
+committed = "views/becrux_psc.lef"
+built     = "build/views/becrux_psc.lef"
+
+[[rebuilt]]
+committed = "views/becrux_psc_SS.lib"
+built     = "build/views/becrux_psc_SS.lib"
+
+[[rebuilt]]
+committed = "views/becrux_psc_FF.lib"
+built     = "build/views/becrux_psc_FF.lib"
+
+[[rebuilt]]
+committed = "views/becrux_psc_func.sdc"
+built     = "build/views/becrux_psc_func.sdc"
+
+[[rebuilt]]
+committed = "views/becrux_psc_shift.sdc"
+built     = "build/views/becrux_psc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/becrux_psc_stub.v"
+built     = "build/views/becrux_psc_stub.v"

@@ -126,9 +126,10 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS, the full sign-off run and the own checks, among them the bank note, the hand-off views with their checks, the picture and the tables of the integration notes (run time: see the run-time line below). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
+| `make signoff` | Every stage from synthesis to GDS, the hand-off views (which sign-off's `rebuilt` check compares with `views/`), the full sign-off run and the own checks, among them the bank note, the checks of the hand-off views, the picture and the tables of the integration notes (run time: see the run-time line below). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
-| `make views` | Abstract LEF, Liberty models at SS and FF, netlist, SPEF, GDS and SDC in `build/views` |
+| `make views` | Abstract LEF, Liberty models at SS and FF, SDC of each mode, port stub, netlist, SPEF and GDS in `build/views`, with their checks. Each view but the netlist, SPEF and GDS opens with a comment naming the release, which is set once by `RELEASE` in `scripts/views.mk` (now 1.1) |
+| `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
 | `make place` | Synthesis to detailed placement, redone by content |
 | `make eco` | Hold repair on the extracted routed block |
 | `make ir`, `make ir-routed` | Static IR drop of the floorplan grid and of the routed grid |
@@ -164,4 +165,5 @@ KLayout and Python 3 with pytest are used as well.
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and records |
 | `doc/` | Specification, interface, review |
+| `views/` | Hand-off views of the release for the integrator (`make views-commit`) |
 | `tools/` | Everything that names a tool |
