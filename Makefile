@@ -272,3 +272,4 @@ include tools/checks.mk
 
 # ---------------------------------------------------------------- hand-off views
 include scripts/views.mk
+include scripts/eco.mk

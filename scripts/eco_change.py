@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_change.py
+# Change files of the metal-only ECO
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+HEADER = {"base": 1, "patch": 1, "base_def_sha256": 1}
+EDITS = {"net": 1, "disconnect": 2, "connect": 3, "tie_swap": 2}
+
+
+class ChangeError(Exception):
+    pass
+
+
+def read_change(path):
+    header = {}
+    edits = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        keyword, arguments = words[0], words[1:]
+        where = f"{path}:{number}"
+        if keyword in HEADER:
+            if keyword in header:
+                raise ChangeError(f"{where}: {keyword} is given twice")
+            if len(arguments) != HEADER[keyword]:
+                raise ChangeError(f"{where}: {keyword} takes one value")
+            header[keyword] = arguments[0]
+        elif keyword in EDITS:
+            if len(arguments) != EDITS[keyword]:
+                raise ChangeError(f"{where}: {keyword} takes {EDITS[keyword]} names")
+            edits.append((keyword, arguments))
+        else:
+            raise ChangeError(f"{where}: unknown line '{keyword}'")
+
+    for keyword in ("base", "patch"):
+        if keyword not in header:
+            raise ChangeError(f"{path}: no {keyword} line")
+    if not Path(header["patch"]).is_file():
+        raise ChangeError(f"{path}: patch {header['patch']} is missing")
+    digest = header.get("base_def_sha256")
+    if digest is not None and not re.fullmatch(r"[0-9a-f]{64}", digest):
+        raise ChangeError(f"{path}: base_def_sha256 is not a sha256 in hex")
+    if not edits:
+        raise ChangeError(f"{path}: no edit")
+    return header, edits
+
+
+# The sign-off design file of the changed sources: every path of the base
+# commit's design.json is taken into the copy.
+def design_file(sources, out):
+    design = json.loads((Path(sources) / "design.json").read_text())
+
+    def moved(path):
+        return f"{sources}/{path}" if path else path
+
+    for key in ("files", "inc"):
+        design[key] = [moved(path) for path in design[key]]
+    for key in ("files", "inc", "data"):
+        design["bench"][key] = [moved(path) for path in design["bench"][key]]
+    for key in ("spec", "model"):
+        design[key] = moved(design[key])
+    design["flow"]["config"] = moved(design["flow"]["config"])
+    design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+
+    missing = [path for path in design["files"] + design["bench"]["files"] if not Path(path).is_file()]
+    if missing:
+        raise ChangeError(f"{out}: sources missing, such as {missing[:3]}")
+    Path(out).write_text(json.dumps(design, indent=2) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Change files of the metal-only ECO")
+    commands = parser.add_subparsers(dest="command", required=True)
+    fields = commands.add_parser("fields", help="check a change file and print its base, patch and base DEF sum")
+    fields.add_argument("change")
+    design = commands.add_parser("design", help="write design.json for the changed sources")
+    design.add_argument("--sources", required=True, help="the changed copy, relative to the project root")
+    design.add_argument("-o", "--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        if args.command == "fields":
+            header, _ = read_change(args.change)
+            print(header["base"], header["patch"], header.get("base_def_sha256", "-"))
+        else:
+            design_file(args.sources, args.out)
+    except (ChangeError, OSError, KeyError, json.JSONDecodeError) as problem:
+        print(f"eco_change: {problem}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -132,6 +132,7 @@ Other targets:
 | `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
 | `make place` | Synthesis to detailed placement, redone by content |
 | `make eco` | Hold repair on the extracted routed block |
+| `make eco-metal ECO=NAME` | The metal-only change `eco/NAME.eco` on the routed block of its base release, into `build/eco/NAME/` (see below) |
 | `make ir`, `make ir-routed` | Static IR drop of the floorplan grid and of the routed grid |
 | `make ir-sources`, `make ir-compare` | Feed points against the plan, routed-grid drop against sign-off's |
 | `make vt-mix`, `make utilization`, `make scan-shift`, `make reset-x`, `make bank-note` | The own checks |
@@ -142,6 +143,50 @@ Other targets:
 
 Build products go to `build/`, which is best made a link to a folder under
 `/var/cache`.
+
+## Metal-only ECO
+
+A late functional fix can go into a release's routed block in metal and vias
+alone. It draws on the version field's tie cells (one TIEHIx1 or TIELOx1 a
+bit) and on the spare-cell islands of `flow/spares.tcl`, whose inputs are
+tied low and whose outputs are open. `make eco-metal ECO=NAME` reads the
+change file `eco/NAME.eco`, applies its edits to the base release's final
+database with `flow/eco_metal.tcl` and writes the changed block to
+`build/eco/NAME/layout/`: database, DEF, netlist, SPEF, GDS, the final checks
+and the timing of both modes at SS and FF, with the base's timing beside it
+(`base_timing.rpt`). No cell is added, removed, moved or resized. The changed
+nets alone lose their wires and are routed again incrementally, and every
+other wire stays as it was. The stage fails on an unknown instance, pin or
+net, on an input left open, on a net with several drivers or none, on any
+router violation and on any cell that changed.
+
+The base layout is built where it is missing, from the base release's own
+commit, in `build/eco/base/TAG/` and by that commit's Makefile with its own
+router settings, so that it repeats the release's layout. The RTL patch is
+applied to a copy of the same commit's sources in `build/eco/NAME/src`, which
+is synthesized there by its own script. `signoff/becrux_psc_eco.toml` judges
+the result against that netlist (`-D change=NAME`), and its `[frozen]` table
+holds the cells, fill, pins and outline of the base and its supply layers from
+V7 up. `ECO_BASE_DIR` (a layout folder) and `ECO_SRC_DIR` (a copy of the
+project) take the base and the sources from elsewhere.
+
+A change file holds one statement a line, and `#` starts a comment. The
+following table lists the statements.
+
+| Statement | Meaning |
+|---|---|
+| `base TAG` | The base release, a git tag |
+| `patch FILE` | The RTL patch that goes with the change, applied with `patch -p1` |
+| `base_def_sha256 SUM` | Optional sha256 of the base's `final.def`, checked before the edits |
+| `net NAME` | A new signal net |
+| `disconnect INSTANCE PIN` | The pin leaves its net |
+| `connect INSTANCE PIN NET` | A free pin joins the net |
+| `tie_swap FROM TO` | Every reader on the net of tie cell FROM moves to the output of tie cell TO, of the other value, which gets a new net if it has none |
+
+The edits are made in the order given. Names are those of the database, and
+a bracket may be written without its backslash. `eco/version_bit1.eco` clears
+bit 1 of the version field (`ID_VERSION` from 8'h02 to 8'h00): the one reader
+of bit 1's TIEHI net moves to bit 0's TIELO.
 
 ## Tools
 
