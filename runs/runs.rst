@@ -24,6 +24,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 09  1d39817   class reading +22.4    0         +10.3  36 edges 0    14,787 um2    09_path_classes.rst
 10  a327746   SIGNOFF PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    11_release_1_0.rst
 11  a8bc149   release PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    11_release_1_0.rst
+12  753d1d1   release PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    12_release_1_0_1.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -33,4 +34,5 @@ global route. Run 07 gives the flow's own extracted figures, since its
 sign-off run was stopped at the first failed check. Run 09 builds nothing: it
 reads run 08's final database by class of path, with the flow's own timer.
 The trials between runs 09 and 10 are in 10_closure_trials.rst. Run 11 is
-the release run, on the layout of run 10.
+the release run, on the layout of run 10. Run 12, release 1.0.1, rebuilt
+that layout bit for bit and signed it off with longer tool time-outs.

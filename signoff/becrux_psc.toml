@@ -7,12 +7,13 @@ include = "signoff/becrux_psc.limits.toml"
 design  = "design.json"
 
 # Every tool run of the sign-off command may take 8 times its base time-out
-# (160 minutes). The longest tool runs are the command's single-threaded
-# constraint audits at SS, one a mode: 27 and 30 minutes (func, shift) in
-# run 11 on this machine, and 57 minutes (func) and more than 60 (shift) on
-# a slower machine of the same kind, where the default patience of 3 stopped
-# the shift audit at 60 minutes. 160 minutes is at least twice the slow
-# machine's time for each.
+# (160 minutes). The longest tool runs are the routing check's DRC of one
+# die tile and the single-threaded constraint audits at SS. Tile 17 took 47
+# minutes in run 11 and 76 in run 12, which shared the machine with another
+# sign-off run; the audits took 27 and 30 minutes (func, shift) in run 11,
+# 42 and 46 in run 12, and 57 and more than 60 on a slower machine of this
+# kind, where the default patience of 3 stopped the shift audit at 60
+# minutes. 160 minutes is at least twice each of these.
 patience = 8
 
 # The layout judged. CI judges the placement checks and the die-area goal

@@ -27,6 +27,17 @@ cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration
 
 ## Status
 
+**Release 1.0.1** is commit 753d1d1 (tag v1.0.1), release 1.0's design with
+a sign-off configuration that gives each tool run 160 minutes (patience 8).
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (run 12,
+[runs/12_release_1_0_1.rst](runs/12_release_1_0_1.rst)) ended with `SIGNOFF
+PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11, with run
+11's figures. Run time: the sign-off command took 94.8 minutes and
+`make signoff` 95.8 minutes once the layout was built (run 12, on this
+machine with another sign-off run beside it for 40 minutes; run 11 took 60).
+Times vary between machines of this kind; each run writes its own to
+`build/signoff/check_times.rst`.
+
 **Release 1.0** is commit a8bc149. `make signoff SIGNOFF_FLAGS=--release` on a
 clean checkout of it (run 11) ended with `SIGNOFF PASS becrux_psc: 29
 passed` (not applicable: frozen, antenna, rebuilt, levels, faults), the project's own checks passed, and the hand-off views were built
