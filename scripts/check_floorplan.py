@@ -378,8 +378,12 @@ def check_chains(checks, design, settings, masters):
         checks.expect(not first_stage, f"chain {index} ends on the synchronizer first stage {chain[-1]}")
     missing = [flop for flop in flops if flop not in visited]
     checks.expect(not missing, f"{len(missing)} scan flops on no chain, such as {missing[:3]}")
+    # Spare flops stay off the chains by design, and only they may.
     plain = [name for name, item in components.items() if re.match(settings["flop_pattern"], item["master"])]
+    spares = [name for name in plain if re.match(r"^spare_x\d+y\d+_dff_\d+$", name)]
+    plain = [name for name in plain if name not in spares]
     checks.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
+    print(f"{len(spares)} spare flops off the chains")
     return len(visited)
 
 
