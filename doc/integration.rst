@@ -24,10 +24,10 @@ a327746).
 
 .. generated tables begin: scripts/integration_figures.py source
 
-The generated tables come from the final database of run 11 (commit a8bc149),
+The generated tables come from the final database of run 13 (commit d00ebaf),
 read by ``flow/integration_report.tcl`` once at SS and once at FF with the
 extracted wires of ``final.spef`` and propagated clocks. The final DEF beside
-it (``build/layout/final.def``) has sha256 ``569d359763531480``.
+it (``build/layout/final.def``) has sha256 ``10e26635e4f331a9``.
 
 .. generated tables end
 
@@ -41,7 +41,7 @@ outline is given in the table.
 
 .. generated tables begin: scripts/integration_figures.py outline
 
-.. table:: Outline, run 11, commit a8bc149
+.. table:: Outline, run 13, commit d00ebaf
 
    ======= =============== ================ ================= ==========
    Outline Lower left (um) Upper right (um) Size (um)         Area (um2)
@@ -89,7 +89,7 @@ pin on its track. The following table gives the pins of each edge and layer.
 
 .. generated tables begin: scripts/integration_figures.py edges
 
-.. table:: Pins by edge and layer, run 11, commit a8bc149
+.. table:: Pins by edge and layer, run 13, commit d00ebaf
 
    ===== ===== ===== ========== ========= ================ ==================
    Edge  Layer Pins  First (um) Last (um) Least pitch (um) Shape, x by y (um)
@@ -113,7 +113,7 @@ and M7 pins alternate. The position of every port is given below.
 
 .. generated tables begin: scripts/integration_figures.py ports
 
-.. table:: Port positions along each edge, run 11, commit a8bc149
+.. table:: Port positions along each edge, run 13, commit d00ebaf
 
    ================= ===== ===== ==== ========= =======
    Port              Edge  Layer Pins From (um) To (um)
@@ -270,17 +270,17 @@ derate of the constraints, and early arrivals the 5% early derate.
 
 .. generated tables begin: scripts/integration_figures.py clocks
 
-.. table:: Clock insertion delay in ps, run 11, commit a8bc149
+.. table:: Clock insertion delay in ps, run 13, commit d00ebaf
 
    ========================= ====== ====================== ====== ======== ========= ======== ==========
    Clock                     Corner Entry pin              Sinks  Late min Late mean Late max Early mean
    ========================= ====== ====================== ====== ======== ========= ======== ==========
-   ``clk``                   SS     south, M5, x = 97.452  21,197 256.9    277.8     304.4    235.9
-   ``clk``                   FF     south, M5, x = 97.452  21,197 168.9    184.7     201.4    158.4
-   ``hclk``                  SS     south, M5, x = 100.140 59     99.0     102.3     104.4    88.2
-   ``hclk``                  FF     south, M5, x = 100.140 59     62.7     63.7      64.3     55.3
-   ``clk``, SRAMs (estimate) SS                            22     263.7    277.4     287.7    240.2
-   ``clk``, SRAMs (estimate) FF                            22     174.0    185.3     194.0    161.1
+   ``clk``                   SS     south, M5, x = 97.452  21,353 259.8    284.8     310.6    242.6
+   ``clk``                   FF     south, M5, x = 97.452  21,353 173.9    188.8     211.1    162.4
+   ``hclk``                  SS     south, M5, x = 100.140 59     109.8    111.7     112.9    96.4
+   ``hclk``                  FF     south, M5, x = 100.140 59     69.0     69.9      70.6     60.9
+   ``clk``, SRAMs (estimate) SS                            22     270.4    281.7     294.6    244.2
+   ``clk``, SRAMs (estimate) FF                            22     180.7    187.4     198.8    163.0
    ========================= ====== ====================== ====== ======== ========= ======== ==========
 
 .. generated tables end
@@ -300,15 +300,15 @@ of a port register's late arrival from their late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
-.. table:: Clock arrival at the port registers in ps, run 11, commit a8bc149
+.. table:: Clock arrival at the port registers in ps, run 13, commit d00ebaf
 
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
    Clock    Corner Registers Late min Late mean Late max Skew Budget mean Reference, late Reference, early
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
-   ``clk``  SS     2,731     256.9    276.4     292.7    19.5 256.8       277.8           235.9
-   ``clk``  FF     2,731     168.9    183.5     198.8    15.3 171.6       185.0           158.1
-   ``hclk`` SS     49        100.8    102.5     104.4    1.9  95.2        102.2           88.3
-   ``hclk`` FF     49        63.3     63.7      64.3     0.6  59.5        63.5            55.5
+   ``clk``  SS     2,727     265.4    285.5     309.7    24.1 263.7       286.4           241.1
+   ``clk``  FF     2,727     177.3    188.3     201.4    13.1 175.6       188.8           162.4
+   ``hclk`` SS     49        109.8    111.9     112.9    2.1  104.0       111.4           96.7
+   ``hclk`` FF     49        69.0     70.0      70.6     1.0  65.4        69.7            61.0
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
 
 .. generated tables end
@@ -328,15 +328,15 @@ the part that the 5% early and late derates of the constraints add.
 
 .. generated tables begin: scripts/integration_figures.py arrival-gap
 
-.. table:: From the budget mean to the late mean of the port registers in ps, run 11, commit a8bc149
+.. table:: From the budget mean to the late mean of the port registers in ps, run 13, commit d00ebaf
 
    ======== ====== =========== ========= ============== ================== ======= =========
    Clock    Corner Budget mean SRAM pins Port registers Capacitance ranges Derates Late mean
    ======== ====== =========== ========= ============== ================== ======= =========
-   ``clk``  SS     256.8       0.0       -0.7           +7.5               +12.8   276.4
-   ``clk``  FF     171.6       0.0       -0.8           +4.2               +8.5    183.5
-   ``hclk`` SS     95.2        0.0       +0.2           +2.3               +4.8    102.5
-   ``hclk`` FF     59.5        0.0       +0.1           +1.1               +3.0    63.7
+   ``clk``  SS     263.7       0.0       +1.3           +7.3               +13.2   285.5
+   ``clk``  FF     175.6       0.0       -0.1           +4.1               +8.7    188.3
+   ``hclk`` SS     104.0       0.0       +0.3           +2.4               +5.2    111.9
+   ``hclk`` FF     65.4        0.0       +0.1           +1.2               +3.3    70.0
    ======== ====== =========== ========= ============== ================== ======= =========
 
 .. generated tables end
@@ -356,16 +356,16 @@ pin.
 
 .. generated tables begin: scripts/integration_figures.py references
 
-.. table:: Reference pins of the port budgets, run 11, commit a8bc149
+.. table:: Reference pins of the port budgets, run 13, commit d00ebaf
 
-   ======== ====== =============================================================
+   ======== ====== =======================================================
    Clock    Corner Reference pin
-   ======== ====== =============================================================
-   ``clk``  SS     ``u_snapshot_unit.u_compressor.stage2_data[312]$_DFF_P_/CLK``
-   ``clk``  FF     ``u_assembly_buffer.g_beat[6].g_lane[1].word[6]$_DFF_P_/CLK``
-   ``hclk`` SS     ``u_host_unit.u_ahb_slave.ahb_hrdata[31]$_DFFE_PP_/CLK``
-   ``hclk`` FF     ``u_host_unit.u_ahb_slave.pending_write$_DFFE_PP_/CLK``
-   ======== ====== =============================================================
+   ======== ====== =======================================================
+   ``clk``  SS     ``u_slot_table.g_entry[42].value[14]$_SDFF_PP0_/CLK``
+   ``clk``  FF     ``u_read_crossbar.g_lane[5].west_word[11]$_DFF_P_/CLK``
+   ``hclk`` SS     ``u_fabric_reset_sync.q$_DFF_P_/CLK``
+   ``hclk`` FF     ``u_fabric_reset_sync.meta$_DFF_P_/CLK``
+   ======== ====== =======================================================
 
 .. generated tables end
 
@@ -474,7 +474,7 @@ the AHB ports. The chains are given below.
 
 .. generated tables begin: scripts/integration_figures.py scan
 
-.. table:: Scan chains, run 11, commit a8bc149
+.. table:: Scan chains, run 13, commit d00ebaf
 
    ===== ======== ===== ======= ================== ================ =======
    Chain Clock    Flops Inverts ``scan_in`` x (um) Ends at          x (um)

@@ -4,17 +4,17 @@ becrux_psc,bench_gather_interval,8.471
 becrux_psc,bench_gather_latency,7
 becrux_psc,bench_restore_traffic_interval,8.481
 becrux_psc,bench_state_banks,16
-becrux_psc,cell_area_um2,14726.6
+becrux_psc,cell_area_um2,14838.3
 becrux_psc,core_area_um2,67513.1
 becrux_psc,die_area_um2,71019.1
 becrux_psc,excepted_endpoints,856
 becrux_psc,exceptions,13
 becrux_psc,gather_interval_at_16_banks,8.471
-becrux_psc,hold_slack_ns,0.010065
+becrux_psc,hold_slack_ns,0.010407
 becrux_psc,max_delays_ns,0.909
 becrux_psc,period_ns,0.909
-becrux_psc,power_mw,219.211
-becrux_psc,setup_slack_ns,0.031458
-becrux_psc,synth_cells,69895
+becrux_psc,power_mw,219.109
+becrux_psc,setup_slack_ns,0.035894
+becrux_psc,synth_cells,69633
 becrux_psc,timed_endpoints,113371
-becrux_psc,wire_length_um,1.28514e+06
+becrux_psc,wire_length_um,1.26151e+06
