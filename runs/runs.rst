@@ -25,6 +25,9 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 10  a327746   SIGNOFF PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    11_release_1_0.rst
 11  a8bc149   release PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    11_release_1_0.rst
 12  753d1d1   release PASS  +31.5    0         +10.1  39 edges 0    14,727 um2    12_release_1_0_1.rst
+13  d00ebaf   SIGNOFF PASS  +35.9    0         +10.4  7 edges  0    14,838 um2    13_release_1_1.rst
+14  d00ebaf   ECO, partial  +35.9    0         +10.4  n/a      0    14,838 um2    14_eco_trial.rst
+15  fe85766   release PASS  +35.9    0         +10.4  7 edges  0    14,838 um2    13_release_1_1.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -36,3 +39,5 @@ reads run 08's final database by class of path, with the flow's own timer.
 The trials between runs 09 and 10 are in 10_closure_trials.rst. Run 11 is
 the release run, on the layout of run 10. Run 12, release 1.0.1, rebuilt
 that layout bit for bit and signed it off with longer tool time-outs.
+Run 13 is the recorded sign-off of the layout with spare cells, and run 14
+a trial metal-only change on it, judged by six checks.

@@ -27,60 +27,69 @@ cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration
 
 ## Status
 
+**Release 1.1** is commit fe85766 (tag v1.1), an all-layer revision of 1.0
+with the same function at the same frozen outline. It carries 78 islands of
+spare cells (1,326 cells, 1.44% of the placed cells), reads 0x02 in the ID
+register's version field, whose bits are tie cells of their own, and has a
+metal-only ECO stage (`make eco-metal`) and the integrator's views in
+`views/`. `make signoff SIGNOFF_FLAGS=--release RUN_LABEL=15` on a clean clone of it (run 15) ended with `SIGNOFF PASS becrux_psc: 30 passed` (rebuilt and record among them) and every own check passed. Run 13, `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of d00ebaf (the same layout), wrote `runs/signoff.csv` and ended
+`SIGNOFF PASS becrux_psc: 29 passed`. Both runs and the cost of the spares
+against run 11 are in [runs/13_release_1_1.rst](runs/13_release_1_1.rst),
+and the trial metal-only change in [runs/14_eco_trial.rst](runs/14_eco_trial.rst).
+No sign-off item is open, so there is no `signoff/pending` file. Timing,
+power and IR figures rest on the abstract SRAM models (typical-only
+Liberty, 5 mW per macro) and are estimates. The table gives each target
+against the figure of run 13.
+
 **Release 1.0.1** is commit 753d1d1 (tag v1.0.1), release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (run 12,
 [runs/12_release_1_0_1.rst](runs/12_release_1_0_1.rst)) ended with `SIGNOFF
-PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11, with run
-11's figures. Run time: the sign-off command took 94.8 minutes and
-`make signoff` 95.8 minutes once the layout was built (run 12, on this
-machine with another sign-off run beside it for 40 minutes; run 11 took 60).
-Times vary between machines of this kind; each run writes its own to
-`build/signoff/check_times.rst`.
+PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
+**Release 1.0** is commit a8bc149 (run 11,
+[runs/11_release_1_0.rst](runs/11_release_1_0.rst)).
 
-**Release 1.0** is commit a8bc149. `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of it (run 11) ended with `SIGNOFF PASS becrux_psc: 29
-passed` (not applicable: frozen, antenna, rebuilt, levels, faults), the project's own checks passed, and the hand-off views were built
-and checked. The layout of run 11 is that of run 10, the recorded sign-off
-of commit a327746 (`make signoff SIGNOFF_FLAGS=--record`, a clean checkout
-built from synthesis to GDS), whose figures are in `runs/signoff.csv`; the
-release run compared its own with them. Both runs are recorded in
-[runs/11_release_1_0.rst](runs/11_release_1_0.rst). No sign-off item is open,
-so there is no `signoff/pending` file. The known weaknesses are listed below. The design is flat, so there is no separate
-flat-timing run across levels. Timing, power and IR figures rest on the
-abstract SRAM models (typical-only Liberty, 5 mW per macro) and are
-estimates. The table gives each target against the figure of run 11.
+Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12
+and 82.4 in run 13 once the layout was built (runs 12 and 13 shared the
+machine with other runs for part of the time), and `make signoff` adds
+about 3 minutes of own checks and, from an empty build folder, about
+10 minutes of synthesis and layout. Times vary between machines of this
+kind; each run writes its own to `build/signoff/check_times.rst`.
 
-| Target | Limit | Measured in run 11 | Source |
+| Target | Limit | Measured in run 13 | Source |
 |---|---|---|---|
-| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +31.5 ps worst, TNS 0 (estimate) | sign-off `slack` |
-| Hold at SS, TT and FF, extracted | slack >= 0 | +10.1 ps worst, on a state bank's write data at FF (estimate) | sign-off `slack` |
-| Scan shift at 200 MHz | slack >= 0 | setup +280.9 ps, hold +10.1 ps | sign-off `slack` |
+| Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +35.9 ps worst, TNS 0 (estimate) | sign-off `slack` |
+| Hold at SS, TT and FF, extracted | slack >= 0 | +10.4 ps worst, on a window bank's write data at FF (estimate) | sign-off `slack` |
+| Scan shift at 200 MHz | slack >= 0 | setup +243.5 ps, hold +10.4 ps | sign-off `slack` |
 | Gather latency, every bank | <= 8 cycles | 7 cycles on each of the 16 banks | bench run `latency`, sign-off goal |
 | Sustained interval, 16 banks | <= 9 cycles a gather | 8.471 (datapath latency 9, the model's worst) | bench run `workload`, sign-off goal |
 | Aligned chunk boundaries | reported | 8.610 cycles a gather | bench run `aligned` |
 | Snapshot error | <= half an LSB of the block scale | half an LSB at worst | bench run `snapshots`, model tests |
-| SLVT share | <= 35% of cells | 6.6% of 91,067 placed cells | `make vt-mix` |
-| Static IR drop per rail | <= 3% | 2.59% (VSS) and 1.78% (VDD) at 219.2 mW (estimate) | sign-off `ir`; own check 1.90% (VSS) and 2.17% (VDD) |
+| SLVT share | <= 35% of cells | 6.8% of 92,139 placed cells | `make vt-mix` |
+| Static IR drop per rail | <= 3% | 2.59% (VSS) and 1.79% (VDD) at 219.1 mW (estimate) | sign-off `ir`; own check 1.92% (VSS) and 2.14% (VDD) |
 | DRC, LVS, routing | clean | pass (ASAP7: no error class beyond a stock block's) | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% of lines and branches | 99.79% of lines, 99.37% of branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) | sign-off `mutants` |
-| Cell count | planned about 50,000; setting 100,000, and the size check holds the synthesised netlist to 1.5 times that, 150,000 cells | 69,895 after synthesis, 91,067 placed (6,566 hold buffers) | sign-off `size`, `make vt-mix` |
+| Cell count | planned about 50,000; setting 100,000, and the size check holds the synthesised netlist to 1.5 times that, 150,000 cells | 69,633 after synthesis, 92,139 placed (6,380 hold buffers, 1,326 spares) | sign-off `size`, `make vt-mix` |
 | Die area | at most 71,100 um2, the frozen outline | 71,019 um2 (201.096 x 353.16 um) | sign-off `placement`, goal |
-| Starting utilization | 46% | frozen outline sized for 46%, 47.5% placed | `make utilization` |
-| Hand-off views | timing models within 1 ps or 1% of the block at every port group | within 0.9 ps (setup at SS, hold at FF, both modes) | `make views` |
+| Starting utilization | 46% | frozen outline sized for 46%, 47.7% placed | `make utilization` |
+| Spare cells | 1 to 3% of the cells | 1.44% of the cells, 1.09% of cell area; reach 70 um at most | `make spare-note`, [doc/spare_cells.rst](doc/spare_cells.rst) |
+| Hand-off views | timing models within 1 ps or 1% of the block at every port group; committed views equal to a rebuild | within 0.7 ps; `rebuilt` 6 of 6 | `make views`, sign-off `rebuilt` |
 
 The cell count is about 40% above the plan's estimate of 50,000, mostly in
 flip-flops (21,256). The design was neither padded nor cut, and the
-specification's planned size was corrected. The final database holds 6,566
-hold buffers, against 7,558 in run 08: the route stage now repairs hold to
-5 ps instead of 15, and the ECO on the extracted wires repairs input paths
-alone to 14 ps, which sign-off reads 6 to 7 ps below the router's timer
+specification's planned size was corrected. The final database holds 6,380
+hold buffers (6,566 in release 1.0): the route stage repairs hold to 5 ps,
+and the ECO on the extracted wires repairs input paths alone to 14 ps, which
+sign-off reads 6 to 7 ps below the router's timer
 ([runs/10_closure_trials.rst](runs/10_closure_trials.rst)). What limits each
 class of path is read in [runs/09_path_classes.rst](runs/09_path_classes.rst).
 
 RTL freeze is declared at commit 12006e6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
+one change since, for release 1.1, drives the version field from tie cells
+(commit ff44915). The
 outline was frozen with it at a core of 193.536 x 348.84 um and a die of
 201.096 x 353.16 um (71,019 um2), which the locked limits hold as a goal.
 
@@ -97,11 +106,15 @@ Open items and known weaknesses:
   the send cycle of every gather beat in every run. It takes the accepted
   scatter beats and the active slots from the testbench's own model, so a
   fault shared by that model and the design would not show.
-- Global routing ends with 39 gcell edges over the adjusted capacity, by 40
-  tracks in all and each with free tracks (36 in run 08, 20 of those around
-  the slot table). Detailed routing clears them (0 violations). Padding the slot table
-  cleared them at global route but cost 16 ps of setup, so it was not kept.
-  Detours of bank read nets were not measured beyond the stage wire lengths.
+- Global routing ends with 7 gcell edges over the adjusted capacity, each
+  with free tracks (39 in release 1.0), and detailed routing clears them
+  (0 violations). Detours of bank read nets were not measured beyond the
+  stage wire lengths of run 09, and the column stage's wire length not in
+  release 1.1.
+- The spares' reach is largest in the window channel (about 70 um), whose
+  rows hold bank registers and no island. A fix that uses a spare flop
+  leaves it out of scan test. The metal-only ECO stage's rebuild of a base
+  from a release tag has not run through a full layout.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
   by a model of its cause.
@@ -137,7 +150,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS, the hand-off views (which sign-off's `rebuilt` check compares with `views/`), the full sign-off run and the own checks, among them the bank note, the checks of the hand-off views, the picture and the tables of the integration notes (run time: see the run-time line below). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
+| `make signoff` | Every stage from synthesis to GDS, the hand-off views (which sign-off's `rebuilt` check compares with `views/`), the full sign-off run and the own checks, among them the bank note, the checks of the hand-off views, the picture and the tables of the integration notes (run time: see the Status section). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
 | `make views` | Abstract LEF, Liberty models at SS and FF, SDC of each mode, port stub, netlist, SPEF and GDS in `build/views`, with their checks. Each view but the netlist, SPEF and GDS opens with a comment naming the release, which is set once by `RELEASE` in `scripts/views.mk` (now 1.1) |
 | `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
