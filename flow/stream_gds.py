@@ -83,7 +83,14 @@ def main():
         print(f"stream_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
         return 1
 
-    layout.write(args.out)
+    # No timestamps: GDSII keeps a modification and access date in the
+    # library and each structure header, and KLayout writes the time of the
+    # run there unless told not to. Without them, the same DEF streams to the
+    # same bytes, and a rebuild's GDS can be compared with its record's.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream_gds: {replaced} cells from GDS, {len(emptied)} left empty ({', '.join(sorted(emptied))})")
     print(f"stream_gds: wrote {args.out}")
     return 0
