@@ -14,7 +14,7 @@ VIEW_NAME      := becrux_psc
 SIGNOFF_CONFIG := signoff/becrux_psc.toml
 VIEWS_TIMEOUT  ?= 900
 RELEASE        := 1.1
-COMMITTED_DIR  := views
+COMMITTED_DIR  := views/1.1
 export VIEWS_DIR
 
 VIEWS := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME), .lef _SS.lib _FF.lib .v .spef .gds _func.sdc _shift.sdc _stub.v)

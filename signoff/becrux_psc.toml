@@ -240,25 +240,25 @@ sources.VSS = [
 # The integrator's views of the release, committed by make views-commit
 
 [[rebuilt]]
-committed = "views/becrux_psc.lef"
+committed = "views/1.1/becrux_psc.lef"
 built     = "build/views/becrux_psc.lef"
 
 [[rebuilt]]
-committed = "views/becrux_psc_SS.lib"
+committed = "views/1.1/becrux_psc_SS.lib"
 built     = "build/views/becrux_psc_SS.lib"
 
 [[rebuilt]]
-committed = "views/becrux_psc_FF.lib"
+committed = "views/1.1/becrux_psc_FF.lib"
 built     = "build/views/becrux_psc_FF.lib"
 
 [[rebuilt]]
-committed = "views/becrux_psc_func.sdc"
+committed = "views/1.1/becrux_psc_func.sdc"
 built     = "build/views/becrux_psc_func.sdc"
 
 [[rebuilt]]
-committed = "views/becrux_psc_shift.sdc"
+committed = "views/1.1/becrux_psc_shift.sdc"
 built     = "build/views/becrux_psc_shift.sdc"
 
 [[rebuilt]]
-committed = "views/becrux_psc_stub.v"
+committed = "views/1.1/becrux_psc_stub.v"
 built     = "build/views/becrux_psc_stub.v"
