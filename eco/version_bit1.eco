@@ -3,7 +3,7 @@
 # Version field bit 1 from 1 to 0 in metal
 # ============================================================================
 
-base  v1.1
+base  1.1
 patch eco/version_bit1.patch
 
 # Final DEF of release 1.1

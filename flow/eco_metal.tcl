@@ -58,6 +58,26 @@ proc find_pin {inst name} {
     return $iterm
 }
 
+# A clock pin may change net only on a spare flip-flop, and only onto a net
+# of the clock tree.
+proc find_clock_pin {inst name} {
+    if {![string match spare_* [$inst getName]]} { error "[$inst getName] is not a spare cell" }
+    set master [$inst getMaster]
+    if {![$master isSequential]} { error "[$inst getName] is a [$master getName], not a flip-flop" }
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { error "no pin $name on [$inst getName]" }
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} { error "[$inst getName]/$name is not a clock pin" }
+    return $iterm
+}
+
+proc find_clock_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+    if {$net eq "NULL"} { error "no net $name" }
+    if {[$net getSigType] ne "CLOCK"} { error "net $name is not a clock net" }
+    return $net
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -172,9 +192,31 @@ proc edit_tie_swap {from_name to_name} {
           from [$from_net getName] (TIE$from_value) to [$to_net getName] (TIE$to_value)"
 }
 
+# A spare flop's clock pin leaves its clk leaf for another clock net. Both
+# nets are routed again, and as clock nets they keep the clock layers and
+# their routing rules.
+set moved_clock_pins {}
+proc edit_clock_pin {inst_name pin net_name} {
+    set inst [find_inst $inst_name]
+    set iterm [find_clock_pin $inst $pin]
+    set net [find_clock_net $net_name]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} { error "[pin_name $iterm] is on no net" }
+    if {$old eq $net} { error "[pin_name $iterm] is on $net_name already" }
+    release $inst
+    release $old
+    release $net
+    touch $old
+    touch $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::moved_clock_pins [list [pin_name $iterm] [$old getName] [$net getName]]
+    puts "eco_metal: clock_pin [pin_name $iterm] from [$old getName] to [$net getName]"
+}
+
 # ---------------------------------------------------------------- change file
 # The header lines (base, patch, base_def_sha256) are for the make rules.
-set arity {net 1 disconnect 2 connect 3 tie_swap 2}
+set arity {net 1 disconnect 2 connect 3 tie_swap 2 clock_pin 3}
 set edits {}
 set channel [open $change_file]
 set number 0
@@ -183,7 +225,7 @@ foreach line [split [read $channel] \n] {
     set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
     if {[llength $words] == 0} continue
     set keyword [lindex $words 0]
-    if {$keyword in {base patch base_def_sha256}} continue
+    if {$keyword in {base patch base_def_sha256 release}} continue
     if {![dict exists $arity $keyword]} { error "eco_metal: $change_file:$number: unknown edit '$keyword'" }
     if {[llength $words] != [dict get $arity $keyword] + 1} {
         error "eco_metal: $change_file:$number: $keyword takes [dict get $arity $keyword] names"
@@ -192,6 +234,25 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 if {[llength $edits] == 0} { error "eco_metal: $change_file holds no edit" }
+
+# ---------------------------------------------------------------- clocks of the base
+proc clock_skews {title} {
+    set lines [list "# $title"]
+    foreach scene $::scenes {
+        foreach clock {clk hclk} {
+            with_output_to_variable text { report_clock_skew -setup -clock $clock -scenes $scene }
+            set skew "-"
+            regexp -line {^\s*(-?[0-9.]+)\s+setup skew} $text -> skew
+            lappend lines [format "%-10s %-6s setup skew %s" $scene $clock $skew]
+        }
+    }
+    return $lines
+}
+
+if {[lsearch -index 1 $edits clock_pin] >= 0} {
+    read_spef $base_dir/final.spef
+    set skews_before [clock_skews "base"]
+}
 
 # ---------------------------------------------------------------- apply
 global_route -start_incremental
@@ -362,8 +423,32 @@ write_def $layout_dir/final.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/final.spef
 read_spef  $layout_dir/final.spef
+
+# The constraints were read ahead of the edits. Their register lists, such as
+# the hclk registers of the crossing exceptions, are taken again, so that a
+# flop moved onto another clock is timed as a register of that clock.
+read_modes_again
 report_scenes final
 report_clock_skew
+
+if {[llength $moved_clock_pins] > 0} {
+    set report [open $layout_dir/clock_pins.rpt w]
+    puts $report "# clock pins moved: pin, net before, net after"
+    foreach move $moved_clock_pins { puts $report [join $move "  "] }
+    puts $report [join $skews_before \n]
+    puts $report [join [clock_skews "after the change"] \n]
+    foreach move $moved_clock_pins {
+        set flop [file dirname [lindex $move 0]]
+        foreach scene {func_ss func_ff} side {max min} {
+            with_output_to_variable text {
+                report_checks -to [get_pins [string map {[ \\[ ] \\]} $flop]/*] -path_delay $side -scenes $scene -format full_clock_expanded -no_line_splits
+            }
+            puts $report "# $flop, $scene, $side"
+            puts $report $text
+        }
+    }
+    close $report
+}
 
 # ---------------------------------------------------------------- electrical
 set slew_violations [sta::max_slew_violation_count]

@@ -6,7 +6,22 @@
 ECO_ROOT        := build/eco
 ECO_SYNTH_CORES ?= 0-3
 
-.PHONY: eco-metal
+.PHONY: eco-metal eco-refusals
+
+# ---------------------------------------------------------------- refusals
+# The stage must refuse a clock-pin edit on a cell that is not a spare flop
+# and onto a net that is not a clock net, on the head's own layout.
+ECO_REFUSALS := clock_pin_not_spare:is.not.a.spare.cell clock_pin_not_clock:is.not.a.clock.net
+
+eco-refusals: $(LAYOUT_DIR)/final.odb
+	@for case in $(ECO_REFUSALS); do \
+	    name=$${case%%:*}; expected=$$(echo $${case#*:} | tr . ' '); \
+	    dir=$(ECO_ROOT)/refusals/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	    LAYOUT_DIR=$$dir ECO_BASE=$(LAYOUT_DIR) ECO_FILE=tests/cases/eco/$$name.eco \
+	        $(PNR_RUN) flow/eco_metal.tcl > $$dir/eco_metal.log 2>&1 && { echo "eco-refusals: $$name was not refused"; exit 1; }; \
+	    grep -q "$$expected" $$dir/eco_metal.log || { tail -5 $$dir/eco_metal.log; echo "eco-refusals: $$name failed, but not with '$$expected'"; exit 1; }; \
+	    echo "eco-refusals: $$name refused: $$(grep -m1 -o "eco_metal: .*$$expected" $$dir/eco_metal.log)"; \
+	done
 
 ifeq ($(ECO),)
 eco-metal:
@@ -19,9 +34,11 @@ ECO_FIELDS := $(shell $(PYTHON) scripts/eco_change.py fields $(ECO_FILE))
 ifneq ($(.SHELLSTATUS),0)
 $(error eco-metal: $(ECO_FILE) cannot be used)
 endif
-ECO_TAG      := $(word 1,$(ECO_FIELDS))
-ECO_PATCH    := $(word 2,$(ECO_FIELDS))
-ECO_BASE_SHA := $(word 3,$(ECO_FIELDS))
+ECO_BASE_RELEASE := $(word 1,$(ECO_FIELDS))
+ECO_BASE_COMMIT  := $(word 2,$(ECO_FIELDS))
+ECO_PATCH        := $(word 3,$(ECO_FIELDS))
+ECO_BASE_SHA     := $(word 4,$(ECO_FIELDS))
+ECO_RELEASE      := $(word 5,$(ECO_FIELDS))
 
 ECO_DIR    := $(ECO_ROOT)/$(ECO)
 ECO_SRC    := $(ECO_DIR)/src
@@ -30,49 +47,58 @@ ECO_HASH   := $(ECO_LAYOUT)/hash
 
 .PRECIOUS: $(ECO_HASH)/%.inputs
 
-# The base layout and the sources that the patch goes on. Both come from
-# the release's commit unless ECO_BASE_DIR (a layout folder holding
-# final.odb, final.def and final_timing.rpt) and ECO_SRC_DIR (a copy of the
-# project) name others.
-ECO_BASE_DIR ?= $(ECO_ROOT)/base/$(ECO_TAG)/build/layout
-ECO_SRC_DIR  ?=
-
 # ---------------------------------------------------------------- base layout
-# Built from the release's own commit in a copy whose build folder lies
-# beside it, by that commit's Makefile. The copy's make gets none of this
-# call's variables, so that the router's cores and threads are those of its
-# tools/flow.mk and the layout repeats the release's.
-$(ECO_ROOT)/base/%/build/layout/final.odb:
-	@git rev-parse -q --verify '$*^{commit}' > /dev/null || { echo "eco-metal: no commit for the base release $*"; exit 1; }
-	@rm -rf $(ECO_ROOT)/base/$*/src
-	@mkdir -p $(ECO_ROOT)/base/$*/src $(ECO_ROOT)/base/$*/build
-	git archive --format=tar -o $(ECO_ROOT)/base/$*/src.tar '$*'
-	@tar -xf $(ECO_ROOT)/base/$*/src.tar -C $(ECO_ROOT)/base/$*/src && rm $(ECO_ROOT)/base/$*/src.tar
-	@ln -s ../build $(ECO_ROOT)/base/$*/src/build
-	@echo "eco-metal: layout of $* (log in $(ECO_ROOT)/base/$*/gds.log)"
-	@cd $(ECO_ROOT)/base/$*/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+# The base is the head's own layout, built by this Makefile, as long as the
+# head's design is the base release's: its final DEF must carry the sum that
+# doc/releases.csv gives the release. ECO_BASE_FROM=commit builds the base
+# instead from the release's commit, in a copy whose build folder lies beside
+# it, by that commit's Makefile with its own router settings. ECO_BASE_DIR (a
+# layout folder holding final.odb, final.def and final_timing.rpt) names
+# another base.
+ECO_BASE_FROM ?= head
+ifeq ($(ECO_BASE_FROM),commit)
+ECO_BASE_DIR  ?= $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/build/layout
+else
+ECO_BASE_DIR  ?= $(LAYOUT_DIR)
+endif
+
+# The copy's make gets none of this call's variables, so that the router's
+# cores and threads are those of the commit's tools/flow.mk.
+$(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/build/layout/final.odb:
+	@git cat-file -e '$(ECO_BASE_COMMIT)^{commit}' 2> /dev/null || { echo "eco-metal: this clone has no commit $(ECO_BASE_COMMIT) (release $(ECO_BASE_RELEASE))"; exit 1; }
+	@rm -rf $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src
+	@mkdir -p $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/build
+	git archive --format=tar -o $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src.tar $(ECO_BASE_COMMIT)
+	@tar -xf $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src.tar -C $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src && rm $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src.tar
+	@ln -s ../build $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src/build
+	@echo "eco-metal: layout of release $(ECO_BASE_RELEASE) (log in $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/gds.log)"
+	@cd $(ECO_ROOT)/base/$(ECO_BASE_RELEASE)/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
 	    -u PNR_CORES -u PNR_THREADS -u LAYOUT_DIR -u NETLIST -u SDC_FUNC -u SDC_SHIFT \
 	    $(MAKE) gds > ../gds.log 2>&1 || { tail -20 ../gds.log; exit 1; }
 
 # ---------------------------------------------------------------- changed sources
-# The base commit's sources with the change's RTL patch, synthesized in the
-# copy by its own script into the copy's build folder.
-$(ECO_DIR)/sources.txt: $(ECO_FILE) $(ECO_PATCH)
-	@rm -rf $(ECO_SRC) $(ECO_DIR)/src.tar
-	@mkdir -p $(ECO_SRC)
-	@if [ -n "$(ECO_SRC_DIR)" ]; then \
-	    tar -C $(ECO_SRC_DIR) --exclude=./build --exclude=./.git -cf $(ECO_DIR)/src.tar . || exit 1; \
-	else \
-	    git rev-parse -q --verify '$(ECO_TAG)^{commit}' > /dev/null || { echo "eco-metal: no commit for the base release $(ECO_TAG)"; exit 1; }; \
-	    git archive --format=tar -o $(ECO_DIR)/src.tar '$(ECO_TAG)' || exit 1; \
-	fi
-	@tar -xf $(ECO_DIR)/src.tar -C $(ECO_SRC) && rm $(ECO_DIR)/src.tar
+# The head's own files with the change's patch, in a copy that is
+# synthesized by its own script into its own build folder. The copy is made
+# again whenever a file of the head, the change or its patch changes.
+ECO_SOURCE_FILES := $(filter-out build/% eco/% runs/% views/% doc/%.png,$(wildcard $(shell git ls-files --cached --others --exclude-standard 2> /dev/null)))
+
+# The files are summed in the recipe, not named as prerequisites, because
+# some of them (the picture, the views) are targets of this Makefile.
+$(ECO_HASH)/sources.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCE_FILES) $(ECO_FILE) $(ECO_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: eco sources"; fi
+
+$(ECO_DIR)/sources.txt: $(ECO_HASH)/sources.inputs
+	@test -n "$(ECO_SOURCE_FILES)" || { echo "eco-metal: no files under version control here"; exit 1; }
+	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)/build
+	@tar -cf - $(ECO_SOURCE_FILES) | tar -xf - -C $(ECO_SRC)
 	@patch -d $(ECO_SRC) -p1 --batch --forward < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; echo "eco-metal: $(ECO_PATCH) does not apply to the base"; exit 1; }
+	    || { cat $(ECO_DIR)/patch.log; echo "eco-metal: $(ECO_PATCH) does not apply to the head"; exit 1; }
 	@{ echo "# written by scripts/eco.mk"; \
-	   echo "base    $(ECO_TAG)"; \
-	   echo "sources $(or $(ECO_SRC_DIR),git archive $(ECO_TAG))"; \
+	   echo "base    $(ECO_BASE_RELEASE) $(ECO_BASE_COMMIT)"; \
+	   echo "sources head $$(git rev-parse HEAD 2> /dev/null)$$(git diff --quiet HEAD 2> /dev/null || echo ' with changes')"; \
 	   echo "patch   $(ECO_PATCH) $$(sha256sum < $(ECO_PATCH) | cut -c1-64)"; } > $@
 
 $(ECO_SRC)/build/synth/becrux_psc.v: $(ECO_DIR)/sources.txt
@@ -93,8 +119,9 @@ $(ECO_HASH)/eco_metal.inputs: flow/eco_metal.tcl flow/detailed_route.tcl $(SETTI
 
 # The base DEF must be the one that the change file names, where it names one.
 $(ECO_LAYOUT)/final.odb: $(ECO_HASH)/eco_metal.inputs
-	@if [ "$(ECO_BASE_SHA)" != "-" ] && [ "$$(sha256sum < $(ECO_BASE_DIR)/final.def | cut -c1-64)" != "$(ECO_BASE_SHA)" ]; then \
-	    echo "eco-metal: $(ECO_BASE_DIR)/final.def is not the base that $(ECO_FILE) names"; exit 1; fi
+	@if [ "$$(sha256sum < $(ECO_BASE_DIR)/final.def | cut -c1-64)" != "$(ECO_BASE_SHA)" ]; then \
+	    echo "eco-metal: $(ECO_BASE_DIR)/final.def is not release $(ECO_BASE_RELEASE)'s final DEF ($(ECO_BASE_SHA))"; \
+	    echo "eco-metal: the head no longer builds it; ECO_BASE_FROM=commit builds it from commit $(ECO_BASE_COMMIT)"; exit 1; fi
 	@ln -sfn $(realpath $(ECO_BASE_DIR)) $(ECO_DIR)/base
 	@cp $(ECO_BASE_DIR)/final_timing.rpt $(ECO_LAYOUT)/base_timing.rpt
 	@echo "stage eco_metal ($(ECO) on $(ECO_BASE_DIR))"
@@ -121,6 +148,43 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/stream_gds.py
 	    $(addprefix --gds ,$(GDS_FILES)) \
 	    > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_LAYOUT)/gds.log
+
+# ---------------------------------------------------------------- views
+# A change that makes a release gets the release's hand-off views, built by
+# the rules of views.mk from the changed block and committed in views/RELEASE.
+ECO_CONFIG := signoff/becrux_psc_eco_$(ECO).toml
+ECO_VIEWS  = $(MAKE) --no-print-directory -f scripts/eco_views.mk LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views \
+    SDC_FUNC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc RELEASE=$(ECO_RELEASE) \
+    SIGNOFF_CONFIG=$(ECO_CONFIG) COMMITTED_DIR=views/$(ECO_RELEASE)
+
+.PHONY: eco-views eco-views-files eco-views-commit eco-picture
+eco-views eco-views-files eco-views-commit: eco-view-inputs
+	@[ "$(ECO_RELEASE)" != "-" ] || { echo "eco-metal: $(ECO_FILE) names no release, so it has no views"; exit 1; }
+	+$(ECO_VIEWS) $(patsubst eco-%,%,$@)
+
+.PHONY: eco-view-inputs
+eco-view-inputs: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds
+
+# The islands, the spare cells that the change uses and its new nets
+eco-picture: doc/spares_$(subst .,_,$(ECO_RELEASE)).png
+
+doc/spares_$(subst .,_,$(ECO_RELEASE)).png: $(ECO_LAYOUT)/final.def $(ECO_FILE) scripts/spare_picture.py
+	$(PYTHON_KLAYOUT) scripts/spare_picture.py $< $(SPARE_LEFS) --eco $(ECO_FILE) -o $@
+
+# ---------------------------------------------------------------- record
+# Setup and hold through each new net in both modes at both corners, and the
+# spare cells, nets and layers of the change, into doc/eco_NAME.rst, which
+# the specification includes. RUN_LABEL names the run.
+.PHONY: eco-record
+$(ECO_LAYOUT)/new_paths.rpt: $(ECO_LAYOUT)/final.odb flow/eco_paths.tcl $(SETTINGS) $(ECO_FILE)
+	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_FILE=$(ECO_FILE) REPORT=$@ \
+	    SDC_FUNC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc \
+	    $(PNR_RUN) flow/eco_paths.tcl > $(ECO_LAYOUT)/eco_paths.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_paths.log; rm -f $@; exit 1; }
+
+eco-record: $(ECO_LAYOUT)/new_paths.rpt $(ECO_LAYOUT)/final.def scripts/eco_report.py
+	$(PYTHON) scripts/eco_report.py --base $(ECO_BASE_DIR)/final.def --def $(ECO_LAYOUT)/final.def --change $(ECO_FILE) \
+	    --paths $(ECO_LAYOUT)/new_paths.rpt --clock-pins $(ECO_LAYOUT)/clock_pins.rpt \
+	    $(SPARE_LEFS) --run "$(RUN_LABEL)" -o doc/eco_$(ECO).rst
 
 # ---------------------------------------------------------------- stage
 eco-metal: $(ECO_DIR)/design.json $(ECO_SRC)/build/synth/becrux_psc.v $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds

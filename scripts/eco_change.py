@@ -10,8 +10,10 @@ import re
 import sys
 from pathlib import Path
 
-HEADER = {"base": 1, "patch": 1, "base_def_sha256": 1}
-EDITS = {"net": 1, "disconnect": 2, "connect": 3, "tie_swap": 2}
+HEADER = {"base": 1, "patch": 1, "base_def_sha256": 1, "release": 1}
+RELEASES = Path("doc/releases.csv")
+RELEASE_COLUMNS = ["release", "commit", "kind", "base", "version", "run", "final_def_sha256"]
+EDITS = {"net": 1, "disconnect": 2, "connect": 3, "tie_swap": 2, "clock_pin": 3}
 
 
 class ChangeError(Exception):
@@ -53,6 +55,41 @@ def read_change(path):
     return header, edits
 
 
+# The release table names each release by its full commit and final DEF sum.
+def read_releases(path=RELEASES):
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
+    if not lines or lines[0].split(",") != RELEASE_COLUMNS:
+        raise ChangeError(f"{path}: the header is not {','.join(RELEASE_COLUMNS)}")
+    releases = {}
+    for number, line in enumerate(lines[1:], start=2):
+        values = line.split(",")
+        if len(values) != len(RELEASE_COLUMNS):
+            raise ChangeError(f"{path}:{number}: {len(values)} columns, not {len(RELEASE_COLUMNS)}")
+        row = dict(zip(RELEASE_COLUMNS, values))
+        if not re.fullmatch(r"[0-9a-f]{40}", row["commit"]):
+            raise ChangeError(f"{path}:{number}: commit {row['commit']} is not a full hash")
+        if not re.fullmatch(r"[0-9a-f]{16}|[0-9a-f]{64}", row["final_def_sha256"]):
+            raise ChangeError(f"{path}:{number}: final_def_sha256 is neither 16 nor 64 hex digits")
+        if row["release"] in releases:
+            raise ChangeError(f"{path}:{number}: release {row['release']} is given twice")
+        releases[row["release"]] = row
+    return releases
+
+
+def base_release(header, path):
+    releases = read_releases()
+    name = header["base"]
+    if name not in releases:
+        raise ChangeError(f"{path}: base {name} is not in {RELEASES}")
+    row = releases[name]
+    digest = row["final_def_sha256"]
+    if len(digest) != 64:
+        raise ChangeError(f"{path}: {RELEASES} keeps only the first 16 digits of release {name}'s final DEF sum")
+    if header.get("base_def_sha256", digest) != digest:
+        raise ChangeError(f"{path}: base_def_sha256 differs from release {name}'s in {RELEASES}")
+    return row
+
+
 # The sign-off design file of the changed sources: every path of the base
 # commit's design.json is taken into the copy.
 def design_file(sources, out):
@@ -79,7 +116,7 @@ def design_file(sources, out):
 def main():
     parser = argparse.ArgumentParser(description="Change files of the metal-only ECO")
     commands = parser.add_subparsers(dest="command", required=True)
-    fields = commands.add_parser("fields", help="check a change file and print its base, patch and base DEF sum")
+    fields = commands.add_parser("fields", help="check a change file and print its base, base commit, patch and base DEF sum")
     fields.add_argument("change")
     design = commands.add_parser("design", help="write design.json for the changed sources")
     design.add_argument("--sources", required=True, help="the changed copy, relative to the project root")
@@ -89,7 +126,8 @@ def main():
     try:
         if args.command == "fields":
             header, _ = read_change(args.change)
-            print(header["base"], header["patch"], header.get("base_def_sha256", "-"))
+            base = base_release(header, args.change)
+            print(header["base"], base["commit"], header["patch"], base["final_def_sha256"], header.get("release", "-"))
         else:
             design_file(args.sources, args.out)
     except (ChangeError, OSError, KeyError, json.JSONDecodeError) as problem:

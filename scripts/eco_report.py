@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_report.py
+# Spare cells, nets and masks of a metal-only change
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_change import ChangeError, read_change  # noqa: E402
+
+SPARE = re.compile(r"^spare_(x\d+y\d+)_([a-z0-9]+)_(\d+)$")
+
+
+class ReportError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- LEF
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+# ---------------------------------------------------------------- DEF
+# Statements of a section, one at a time, each ending with a semicolon
+def statements(lines, name):
+    inside = False
+    current = []
+    for line in lines:
+        if not inside:
+            inside = line.startswith(f"{name} ")
+            continue
+        if line.startswith(f"END {name}"):
+            return
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(current)
+            current = []
+
+
+# The kit's vias are named after the metals they join: VIA12 is a V1 cut.
+def via_cut(name, via_cuts):
+    if name in via_cuts:
+        return via_cuts[name]
+    match = re.match(r"VIA(\d)(\d)", name)
+    return f"V{match.group(1)}" if match else name
+
+
+def route_shapes(layer, words, units, via_cuts, shapes, length):
+    points = []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word == "(":
+            close = words.index(")", position)
+            point = words[position + 1:close]
+            x = int(point[0]) if point[0] != "*" else points[-1][0]
+            y = int(point[1]) if point[1] != "*" else points[-1][1]
+            points.append((x, y))
+            position = close + 1
+        elif word == "RECT":
+            close = words.index(")", position)
+            shapes[(layer, "rect", points[-1], tuple(words[position + 2:close]))] += 1
+            position = close + 1
+        elif word in ("+", ";"):
+            break
+        else:
+            if not word.startswith("MASK") and not word.isdigit() and points:
+                shapes[(via_cut(word, via_cuts), "via", points[-1], word)] += 1
+            position += 1
+    for first, second in zip(points, points[1:]):
+        shapes[(layer, "wire", min(first, second), max(first, second))] += 1
+        length[layer] += (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
+
+
+def read_def(path):
+    lines = Path(path).read_text().splitlines()
+    units = None
+    for line in lines[:200]:
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+        if match:
+            units = int(match.group(1))
+    if units is None:
+        raise ReportError(f"{path}: no UNITS")
+
+    components = {}
+    for statement in statements(lines, "COMPONENTS"):
+        words = statement.split()
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER") and words[index + 1] == "(":
+                components[words[1].replace("\\", "")] = (words[2], int(words[index + 2]) / units, int(words[index + 3]) / units)
+                break
+
+    via_cuts = {}
+    for statement in statements(lines, "VIAS"):
+        words = statement.split()
+        if "LAYERS" in words:
+            via_cuts[words[1]] = words[words.index("LAYERS") + 2]
+        else:
+            cuts = [words[i + 1] for i, w in enumerate(words[:-1]) if w == "RECT" and re.match(r"V\d|Pad", words[i + 1])]
+            via_cuts[words[1]] = cuts[0] if cuts else "?"
+
+    nets = {}
+    for statement in statements(lines, "NETS"):
+        words = statement.split()
+        name = words[1].replace("\\", "")
+        pins = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
+            index += 4
+        shapes = Counter()
+        length = Counter()
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and position + 1 < len(words):
+                stop = position + 2
+                while stop < len(words) and words[stop] not in ("NEW", "+", ";"):
+                    stop += 1
+                route_shapes(words[position + 1], words[position + 2:stop], units, via_cuts, shapes, length)
+        nets[name] = {"pins": pins, "shapes": shapes, "length": length}
+    return components, nets
+
+
+# ---------------------------------------------------------------- report
+def centre(components, sizes, name):
+    master, x, y = components[name]
+    width, height = sizes.get(master, (0.0, 0.0))
+    return x + width / 2, y + height / 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cells, nets and masks of a metal-only change")
+    parser.add_argument("--base", required=True, help="final DEF of the base release")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the change")
+    parser.add_argument("--change", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--paths", required=True, help="report of flow/eco_paths.tcl")
+    parser.add_argument("--clock-pins", help="clock_pins.rpt of the change, where it moves one")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("-o", "--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        header, edits = read_change(args.change)
+        sizes = macro_sizes(args.lef)
+        base_components, base_nets = read_def(args.base)
+        components, nets = read_def(args.def_file)
+        if set(base_components) != set(components):
+            raise ReportError("the change's DEF holds other cells than the base's")
+
+        # ------------------------------------------------ spare cells used
+        used = sorted({name for keyword, names in edits for name in names if SPARE.match(name) and name in components})
+        if not used:
+            raise ReportError(f"{args.change} uses no spare cell of {args.def_file}")
+        net_of = defaultdict(set)
+        for net, data in nets.items():
+            for inst, _ in data["pins"]:
+                net_of[inst].add(net)
+        rows = []
+        for name in used:
+            island, kind, _ = SPARE.match(name).groups()
+            x, y = centre(components, sizes, name)
+            joined = sorted({inst for net in net_of[name] for inst, _ in nets[net]["pins"]
+                             if inst != "PIN" and not SPARE.match(inst) and inst in components})
+            if joined:
+                distance, nearest = min((abs(x - cx) + abs(y - cy), inst) for inst in joined
+                                        for cx, cy in [centre(components, sizes, inst)])
+                reach = f"{distance:.1f}"
+            else:
+                nearest, reach = "spare cells and ports only", "-"
+            rows.append((name, island, components[name][0], nearest, reach))
+
+        # ------------------------------------------------ nets
+        changed = sorted(name for name in nets if name in base_nets and nets[name]["shapes"] != base_nets[name]["shapes"])
+        created = sorted(name for name in nets if name not in base_nets)
+        removed = sorted(name for name in base_nets if name not in nets)
+
+        # ------------------------------------------------ masks
+        layer_added = Counter()
+        layer_removed = Counter()
+        for name in set(nets) | set(base_nets):
+            after = nets.get(name, {"shapes": Counter()})["shapes"]
+            before = base_nets.get(name, {"shapes": Counter()})["shapes"]
+            for shape, count in (after - before).items():
+                layer_added[shape[0]] += count
+            for shape, count in (before - after).items():
+                layer_removed[shape[0]] += count
+
+        # ------------------------------------------------ spares left
+        kinds_total = Counter(SPARE.match(name).group(2) for name in components if SPARE.match(name))
+        kinds_used = Counter(SPARE.match(name).group(2) for name in used)
+        # ------------------------------------------------ new paths
+        scenes = ["func_ss", "func_ff", "shift_ss", "shift_ff"]
+        slacks = defaultdict(dict)
+        parasitics = None
+        for line in Path(args.paths).read_text().splitlines():
+            if line.startswith("# written by"):
+                parasitics = line.split("parasitics", 1)[1].strip()
+                continue
+            words = line.split()
+            if not words or words[0] == "net":
+                continue
+            if len(words) < 4 or words[1] not in scenes or words[2] not in ("setup", "hold"):
+                raise ReportError(f"{args.paths}: cannot read '{line}'")
+            slacks[words[0]][(words[1], words[2])] = words[3]
+        missing = [name for name in created if name not in slacks]
+        if missing:
+            raise ReportError(f"{args.paths} has no paths of {', '.join(missing)}")
+
+        # ------------------------------------------------ clock pins
+        clock_lines = []
+        if args.clock_pins:
+            clock_lines = Path(args.clock_pins).read_text().splitlines()
+            if not any("setup skew" in line for line in clock_lines):
+                raise ReportError(f"{args.clock_pins} holds no skew")
+    except (ReportError, ChangeError, OSError, KeyError, ValueError, AttributeError) as problem:
+        print(f"eco_report: {problem}", file=sys.stderr)
+        return 1
+
+    out = []
+    title = f"Metal-only change {Path(args.change).stem}"
+    out += [".. Generated by scripts/eco_report.py from the final DEFs of the base and the change;",
+            "   do not edit.", "", title, "~" * len(title), "",
+            f"Run {args.run}. Base release {header['base']}, change file ``{args.change}``. The distance",
+            "is the Manhattan distance between cell centres from each spare cell to the",
+            "nearest cell of the design on one of its nets.", ""]
+    out += ["The spare cells used are listed below.", ""]
+    widths = (max(len(r[0]) for r in rows), 8, max(len(r[2]) for r in rows), max(len(r[3]) for r in rows), 9)
+    rule = " ".join("=" * w for w in widths)
+    out += [rule, " ".join(h.ljust(w) for h, w in zip(("Spare cell", "Island", "Cell", "Nearest cell joined", "Distance"), widths)).rstrip(), rule]
+    for row in rows:
+        out.append(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
+    out += [rule, ""]
+
+    out += ["The wire length of each net that the change created or routed again is", "listed below, in um.", ""]
+    net_rows = []
+    for name in created + changed:
+        length = nets[name]["length"]
+        before = base_nets.get(name, {"length": Counter()})["length"]
+        layers = " ".join(layer for layer in sorted(length) if length[layer] > 0)
+        net_rows.append((name, "new" if name in created else "rerouted", f"{sum(before.values()):.1f}" if name in base_nets else "-",
+                         f"{sum(length.values()):.1f}", layers or "-"))
+    widths = (max(len(r[0]) for r in net_rows), 8, 7, 7, max(6, max(len(r[4]) for r in net_rows)))
+    rule = " ".join("=" * w for w in widths)
+    out += [rule, " ".join(h.ljust(w) for h, w in zip(("Net", "Kind", "Before", "After", "Layers"), widths)).rstrip(), rule]
+    for row in net_rows:
+        out.append(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
+    out += [rule, ""]
+    if removed:
+        out += [f"Nets of the base that the change removed: {', '.join(removed)}.", ""]
+
+    out += ["The worst setup and hold slack, in ps, of the paths through each new net",
+            "is listed below for both modes at SS and FF, from the change's extraction",
+            f"({parasitics}). A dash marks a net with no constrained path of that kind,",
+            "such as the hold of the bridge payload into the core, which the constraints",
+            "do not time.", ""]
+    heads = ["Net"] + [f"{scene.split('_')[0]} {scene.split('_')[1].upper()} {check}" for check in ("setup", "hold") for scene in scenes]
+    cells = [[name] + [slacks[name].get((scene, check), "-") for check in ("setup", "hold") for scene in scenes] for name in created]
+    widths = [max(len(row[i]) for row in cells + [heads]) for i in range(len(heads))]
+    rule = " ".join("=" * w for w in widths)
+    out += [rule, " ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip(), rule]
+    for row in cells:
+        out.append(" ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+    out += [rule, ""]
+
+    if clock_lines:
+        moves = []
+        for line in clock_lines[1:]:
+            if line.startswith("#"):
+                break
+            moves.append(line.split())
+        if not moves or any(len(move) != 3 for move in moves):
+            print(f"eco_report: {args.clock_pins} names no moved pin", file=sys.stderr)
+            return 1
+        skews = {}
+        title = None
+        for line in clock_lines:
+            if line.startswith("# base") or line.startswith("# after"):
+                title = "before" if "base" in line else "after"
+            match = re.match(r"(\w+)\s+(clk|hclk)\s+setup skew (\S+)", line)
+            if match and title:
+                skews[(match.group(1), match.group(2), title)] = match.group(3)
+        out += ["The clock pins that the change moved are listed below, and then the setup",
+                "skew that the timer reports for each clock in the functional mode, in ps,",
+                "before and after the change.", ""]
+        widths = (max(len(m[0]) for m in moves), max(len(m[1]) for m in moves), max(len(m[2]) for m in moves))
+        rule = " ".join("=" * w for w in widths)
+        out += [rule, " ".join(h.ljust(w) for h, w in zip(("Pin", "Net before", "Net after"), widths)), rule]
+        out += [" ".join(v.ljust(w) for v, w in zip(m, widths)) for m in moves]
+        out += [rule, ""]
+        rule = "======== ===== ====== ====="
+        out += [rule, "Scene    Clock Before After", rule]
+        for scene in ("func_ss", "func_ff"):
+            for clock in ("clk", "hclk"):
+                out.append(f"{scene:<8} {clock:<5} {skews.get((scene, clock, 'before'), '-'):<6} {skews.get((scene, clock, 'after'), '-')}")
+        out += [rule, ""]
+
+    out += ["The shapes that the change added to and removed from each layer, which", "are the masks that it costs, are listed below.", ""]
+    layers = sorted(set(layer_added) | set(layer_removed), key=lambda name: (name[0], int(re.sub(r'\D', '', name) or 0)))
+    rule = "===== ===== ======="
+    out += [rule, "Layer Added Removed", rule]
+    for layer in layers:
+        out.append(f"{layer:<5} {layer_added[layer]:<5} {layer_removed[layer]}")
+    out += [rule, ""]
+
+    out += ["The spare cells left after the change are listed below by kind.", ""]
+    rule = "====== ===== ==== ===="
+    out += [rule, "Kind   Total Used Left", rule]
+    for kind in sorted(kinds_total):
+        out.append(f"{kind:<6} {kinds_total[kind]:<5} {kinds_used[kind]:<4} {kinds_total[kind] - kinds_used[kind]}")
+    out.append(f"{'all':<6} {sum(kinds_total.values()):<5} {len(used):<4} {sum(kinds_total.values()) - len(used)}")
+    out += [rule, ""]
+    Path(args.out).write_text("\n".join(out))
+    print(f"eco_report: {len(used)} spare cells, {len(created)} new and {len(changed)} rerouted nets, "
+          f"layers {', '.join(layers)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
