@@ -5,7 +5,8 @@
 
 BENCH_DIR       := build/bench
 BENCH_TOP       := becrux_psc_tb
-BENCH_RUNS      := workload aligned latency operations errors snapshots ahb reset_core reset_fabric reset_both
+# The runs are those of design.json, which the sign-off runs too
+BENCH_RUNS      := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD    := 0.909
 BENCH_THREADS   := 4
 BENCH_SEED      := 1
