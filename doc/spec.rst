@@ -602,7 +602,9 @@ outputs and the TIEHI output are left open. The spare flops have their data
 input tied low and their clock pin on the root of ``clk`` before the tree is
 built, so the tree builder balances them as ungated sinks and a fix that uses
 one needs no change to the tree. A fix on the AHB side moves the flop's clock
-pin onto the nearest ``hclk`` leaf net instead. The spare flops are on no scan
+pin onto an ``hclk`` net instead: the output of the clock gate that loads the
+register the flop joins, where it has one (a flop on an ungated ``hclk`` leaf
+would be loaded on every edge), or else the nearest ``hclk`` leaf net. The spare flops are on no scan
 chain. A fix that uses one therefore leaves that flop out of scan test, and its
 function is covered by the testbench and by the equivalence check of the
 revision.
@@ -620,12 +622,51 @@ column, whose rows hold the bank registers and no island.
 -----------------
 
 The ID register's version field (bits [7:0], interface specification) numbers
-the layout revisions of the block. Release 1.0 reads 0x01 and release 1.1 reads
-0x02, and every later revision, all-layer or metal-only, takes the next number.
+the layout revisions of the block. Release 1.0 reads 0x01, release 1.1 reads
+0x02 and release 1.2 reads 0x03, and every later revision, all-layer or
+metal-only, takes the next number.
 Each bit is driven by a tie cell of its own, which synthesis and the layout
 keep, and which the placer puts beside the gate that reads the bit. A
 metal-only revision changes a bit by moving that reader's pin onto a tie cell
 of the other value, such as the nearest island's TIELO or TIEHI.
+
+8.6 Metal-only revision 1.2
+---------------------------
+
+Release 1.2 adds the flag CREDIT_WAIT, bit 6 of the ERROR register
+(interface specification, section 4.3), to the layout of release 1.1 in metal
+and vias alone, with the version field at 0x03. The RTL and scripts of the
+repository stay those of 1.1, so that the 1.1 layout is rebuilt from them, and
+the RTL, testbench and model of 1.2 are the patch ``eco/credit_wait.patch``.
+The change file ``eco/credit_wait.eco`` makes the edits on the 1.1 database
+(``make eco-metal ECO=credit_wait``).
+
+The patched RTL has the form that the spare cells implement. The flag is one
+flip-flop on ``clk`` with no reset pin, loaded in every cycle with
+
+    ``!core_reset & (credit_wait | (credit_wait_flag & !credit_wait_clear))``
+
+so that it is cleared through its data input while the core is in reset.
+``credit_wait`` is the issue stage's term for a snapshot-due STEP that would
+issue but for the credit, and ``credit_wait_clear`` is a write of 1 to bit 6
+of ERROR. The bridge carries write data bit 6 in a seventh payload flop, with
+no reset, loaded by the same clock gate as bits 0 to 5. Both flops are spare
+flops (section 8.4), so neither is on a scan chain: the flag's set, hold and
+clear logic and the payload bit are covered by the testbench and the
+equivalence checks of the revision, not by scan test. A used spare flop holds
+an unknown value from power-up until it is loaded, which the required
+power-up reset does for the flag and the first request does for the payload.
+
+The change was worked out from the synthesized netlist of the patched RTL
+against the routed 1.1 netlist by ``scripts/eco_match.py``, which simulates
+both from the same register values and pairs their nets by their values. The
+set term is the AND of two nets that the 1.1 issue logic already has, and the
+read path and the clear's enable come from nets of the 1.1 register decode.
+The cells and nets used, their distances and wire lengths, and the shapes
+that the change adds and removes on each layer are generated into the table
+below by ``scripts/eco_report.py``.
+
+.. include:: eco_credit_wait.rst
 
 9 Power grid
 ============
