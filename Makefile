@@ -16,7 +16,7 @@ PYTHON     ?= python3
 SIGNOFF_OUT := build/signoff/becrux_psc
 export LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture integration-notes spare-note model bench ci FORCE
+.PHONY: all synth floorplan ir ir-sources ir-routed ir-compare place place-checks check-floorplan cts route eco final gds layout signoff picture spare-picture integration-notes spare-note model bench ci FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(HASH_DIR)/%.inputs
 
@@ -176,22 +176,35 @@ gds: $(LAYOUT_DIR)/final.gds
 layout: gds picture views
 
 # ---------------------------------------------------------------- sign-off
-# From a clean tree: every stage from synthesis to GDS, the sign-off command
-# and then the project's own checks, which OWN_CHECKS names as make targets.
-# The own checks run even when the command fails, and either failing fails
-# the target. The bench runs ahead of the bank note, which reads its logs.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS    ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes spare-note
-SIGNOFF_FLAGS ?=
-RUN_LABEL     ?= local
+# From a clean tree: every stage from synthesis to GDS, the metal-only
+# revision that the head releases (RELEASE_ECO) on that layout, the hand-off
+# views of both, the sign-off command on each configuration and then the
+# project's own checks, which OWN_CHECKS and ECO_OWN_CHECKS name as make
+# targets. The two sign-off runs go one after the other, because each takes
+# up to half of the machine's memory. The own checks run even when a command
+# fails, and any failure fails the target. The bench runs ahead of the bank
+# note, which reads its logs. SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv.
+OWN_CHECKS     ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes spare-note
+RELEASE_ECO    ?= credit_wait
+ECO_OWN_CHECKS ?= eco-config-check eco-views eco-picture eco-faults eco-record
+ECO_CHECK_VARS  = CHECK_DIR=build/own_eco VT_DESIGN=build/eco/$(RELEASE_ECO)/layout/final.def \
+    SCAN_NETLIST=build/eco/$(RELEASE_ECO)/layout/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_cts.rpt \
+    RESET_RTL_DIR=build/eco/$(RELEASE_ECO)/src/rtl
+ECO_SIGNOFF_OUT := build/signoff/becrux_psc_eco-$(RELEASE_ECO)
+SIGNOFF_FLAGS  ?=
+RUN_LABEL      ?= local
 
-# The times of the run's checks go to build/signoff/check_times.rst, with the
-# elapsed time of the command and of the whole target (from its start, the
-# layout stages included when they were built in this call).
+# The times of the runs' checks go to build/signoff/check_times.rst and
+# check_times_eco.rst, with the elapsed time of each command and of the
+# whole target (from its start, the layout stages included when they were
+# built in this call).
 SIGNOFF_START := $(shell date +%s)
 
 signoff: gds views-files
-	@status=0; start=$$(date +%s); \
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-metal eco-views-files || status=2; \
+	start=$$(date +%s); \
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	command_s=$$(( $$(date +%s) - start )); \
 	$(MAKE) --no-print-directory -k VT_DESIGN=$(LAYOUT_DIR)/final.def UTIL_DEF=$(LAYOUT_DIR)/final.def \
@@ -200,8 +213,31 @@ signoff: gds views-files
 	$(PYTHON) scripts/check_times.py $(SIGNOFF_OUT)/report.json --run "$(RUN_LABEL)" \
 	    --command-seconds $$command_s --make-seconds $$(( $$(date +%s) - $(SIGNOFF_START) )) \
 	    -o build/signoff/check_times.rst || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
-	exit $$status
+	if [ $$status -eq 2 ]; then \
+	    echo "make signoff: the revision $(RELEASE_ECO) was not built, so its sign-off did not run"; \
+	else \
+	    start=$$(date +%s); \
+	    signoff run signoff/becrux_psc_eco_$(RELEASE_ECO).toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	    command_s=$$(( $$(date +%s) - start )); \
+	    $(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) ECO=$(RELEASE_ECO) RUN_LABEL="$(RUN_LABEL)" \
+	        vt-mix scan-shift reset-x $(ECO_OWN_CHECKS) || status=1; \
+	    $(PYTHON) scripts/check_times.py $(ECO_SIGNOFF_OUT)/report.json --run "$(RUN_LABEL)" \
+	        --command-seconds $$command_s --make-seconds $$(( $$(date +%s) - $(SIGNOFF_START) )) \
+	        -o build/signoff/check_times_eco.rst || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a build, a sign-off command or an own check failed"; fi; \
+	[ $$status -eq 0 ]
+
+# The sign-off configurations of the metal-only changes are written from the
+# main one and each change's overlay, eco/NAME.toml.
+ECO_OVERLAYS := $(sort $(wildcard eco/*.toml))
+
+.PHONY: eco-configs eco-config-check
+eco-configs:
+	$(PYTHON) scripts/eco_config.py $(ECO_OVERLAYS)
+
+eco-config-check:
+	$(PYTHON) scripts/eco_config.py --check $(ECO_OVERLAYS)
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
@@ -213,7 +249,13 @@ check-floorplan: $(LAYOUT_DIR)/place_detail.odb
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
-picture: doc/layout.png
+picture: doc/layout.png doc/spares.png
+
+# The spare-cell islands of the layout, from its final DEF
+spare-picture: doc/spares.png
+
+doc/spares.png: $(LAYOUT_DIR)/final.def scripts/spare_picture.py
+	$(PYTHON_KLAYOUT) scripts/spare_picture.py $< $(SPARE_LEFS) -o $@
 
 doc/layout.png: $(LAYOUT_DIR)/final.gds scripts/layout_picture.py
 	$(PYTHON_KLAYOUT) scripts/layout_picture.py $< --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -222,6 +222,92 @@ coverage.
      - None needed for data: the next snapshot rewrites all eight words and the header, so no record mixes two steps. One credit stays unused and the slot stays busy until a core reset, which the specification states.
      - Bench run ``errors`` (lost beat)
 
+The review of release 1.1, and of the plan for its metal-only revision 1.2,
+gave the findings below. The revision was planned from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - A landed clone holds no release tag, so ``make eco-metal ECO=version_bit1``
+       stopped at once, and the README cited tags that no clone holds.
+     - Medium
+     - ``doc/releases.csv`` names every release by its full commit, version field,
+       run and final DEF sum, and the README repeats it. The ECO stage takes its
+       base from the head's own layout once that layout's DEF carries the table's
+       sum, or builds it from the release's commit (``ECO_BASE_FROM=commit``).
+     - ``make eco-metal ECO=version_bit1`` in a clean clone (run 16)
+   * - DR-29
+     - A clean rebuild of release 1.1 gave the final DEF of its record bit for bit
+       but another GDS, whose header held the date of writing.
+     - Low
+     - The GDS is streamed without timestamps. The records say which earlier GDS
+       sums carried a date.
+     - Two streams of one DEF give one GDS; run 16 against its record
+   * - DR-30
+     - The ECO sign-off configuration was a copy of the main one, so a later fix to
+       one would not reach the other.
+     - Medium
+     - ``scripts/eco_config.py`` writes each change's configuration from the main
+       one and the change's overlay ``eco/NAME.toml``. The check
+       ``make eco-config-check`` fails when a committed configuration differs
+       from its generator.
+     - CI step and ``make signoff`` (own check)
+   * - DR-31
+     - No picture showed the spare islands.
+     - Low
+     - ``scripts/spare_picture.py`` draws ``doc/spares.png`` from the final DEF,
+       and ``doc/spares_1_2.png`` with the spare cells and nets of release 1.2.
+     - ``make picture``, ``make signoff`` (own check)
+   * - DR-32
+     - STALLS counts every cycle with ``in_valid`` high and ``in_ready`` low, so
+       the firmware cannot tell a tile held by a slow snapshot drain from one held
+       by the scan datapath.
+     - Medium
+     - Release 1.2 adds the flag CREDIT_WAIT (ERROR bit 6), set only while a
+       snapshot-due STEP waits for a credit alone.
+     - Bench run ``credit_wait`` on the RTL and both netlists of 1.2, with its
+       seeded faults (``make eco-faults``)
+   * - DR-33
+     - The plan put the bridge's bit-6 payload flop on an ungated ``hclk`` leaf,
+       which would load it on every edge, so that a payload held for the core
+       could change under it.
+     - High
+     - The flop's clock pin moves onto the leaf of the payload clock gate that
+       loads bits 0 to 5 (specification, section 8.4).
+     - Sign-off ``crossings`` of 1.2 (qualified payload), and a seeded fault with
+       an ungated bit-6 flop that the bench catches
+   * - DR-34
+     - The ECO stage refused every pin and net that is not of signal type, so it
+       could not move a flop's clock pin.
+     - Medium
+     - A ``clock_pin`` edit moves a spare flop's clock pin onto a named clock net,
+       which is routed again as a clock net, and the stage reports the skew of
+       both clocks. It refuses a flop that is not spare and a net that is not a
+       clock.
+     - ``make eco-refusals`` (both refused), ``clock_pins.rpt`` of run 16
+   * - DR-35
+     - ``ahb_hwdata[6]`` had no port buffer, since it was unread, and sign-off's
+       ``electrical`` wants one at every port that switches.
+     - Medium
+     - A spare buffer is the port buffer of bit 6, as bits 0 to 5 have one.
+     - Sign-off ``electrical`` of 1.2
+   * - DR-36
+     - The stage read the constraints before its edits, so a flop moved onto
+       ``hclk`` would still be timed as a ``clk`` register by the crossing
+       exceptions' register lists.
+     - Medium
+     - The stage reads both modes' constraints again after the edits, and the new
+       paths' figures are taken from the routed change.
+     - ``clock_pins.rpt`` and ``new_paths.rpt`` of run 16 (the moved flop timed
+       in group ``hclk``), sign-off ``slack`` of 1.2
+
 3 Checked and found sound
 =========================
 

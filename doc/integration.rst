@@ -577,7 +577,31 @@ at FF in run 11, against +10.1 ps for the whole block in sign-off). The
 budgets' drivers, which the tile must provide or better, are part of that
 sign-off figure.
 
-12 Estimates
+12 Release 1.2 at the boundary
+==============================
+
+Release 1.2 is a metal-only revision of 1.1 (specification, section 8.6), so
+its outline, pins, abstract, supply grid and port list are those of 1.1,
+which the sign-off's frozen check holds. The tile sees the following
+changes, in the views of ``views/1.2``.
+
+=========================== ===========================================================
+Item                        Change from 1.1
+=========================== ===========================================================
+``ahb_hwdata[6]``           Read. It gains a port buffer, and the Liberty models gain its
+                            setup and hold arcs against ``hclk``. The hand-off SDC
+                            budgets it as the other AHB inputs
+ERROR register bit 6        CREDIT_WAIT, set and cleared as the interface specification,
+                            section 4.3, states; 0 in 1.1
+ID register                 0x50534303
+Other port budgets          The ``hclk`` mean arrival, from which the budgets count, takes
+                            one more register and moves by less than 0.01 ps
+=========================== ===========================================================
+
+The integrator takes the 1.2 views in place of those of 1.1. A tile that
+never writes 1 to ERROR bit 6 sees no other change.
+
+13 Estimates
 ============
 
 The SRAMs are the kit's abstract models: a Liberty view at the typical corner

@@ -30,8 +30,12 @@ step() {
 signoff_step() {
     local out=$1
     shift
+    local config=signoff/becrux_psc.toml
+    case "${1:-}" in
+        signoff/*.toml) config=$1; shift ;;
+    esac
     mkdir -p "$(dirname "$out")"
-    signoff run signoff/becrux_psc.toml "$@" --out "$out" > "$out.log" 2>&1
+    signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
     local status=$?
     tail -n 25 "$out.log"
     [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)'
@@ -60,6 +64,14 @@ step "scan shift through every chain" make --no-print-directory scan-shift
 step "four-state reset" make --no-print-directory reset-x
 step "early sign-off on the placed design" \
     signoff_step build/ci/signoff_early --early build/layout/place_detail.def
+
+# ---------------------------------------------------------------- metal-only revision
+step "sign-off configurations of the metal-only changes" make --no-print-directory eco-config-check
+step "release table" python3 scripts/eco_change.py releases --readme README.md
+step "patched sources of release 1.2" make --no-print-directory ECO=credit_wait eco-sources
+step "release 1.2: sign-off lock, design, bench, coverage and mutants" \
+    signoff_step build/ci/signoff_eco_function signoff/becrux_psc_eco_credit_wait.toml \
+    --only lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------- verdict
 for name in "${failures[@]}"; do

@@ -108,6 +108,10 @@ $(ECO_SRC)/build/synth/becrux_psc.v: $(ECO_DIR)/sources.txt
 $(ECO_DIR)/design.json: $(ECO_DIR)/sources.txt scripts/eco_change.py
 	$(PYTHON) scripts/eco_change.py design --sources $(ECO_SRC) -o $@
 
+# The patched sources alone, for the function checks of the change
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/design.json
+
 # ---------------------------------------------------------------- layout
 $(ECO_HASH)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -170,6 +174,17 @@ eco-picture: doc/spares_$(subst .,_,$(ECO_RELEASE)).png
 
 doc/spares_$(subst .,_,$(ECO_RELEASE)).png: $(ECO_LAYOUT)/final.def $(ECO_FILE) scripts/spare_picture.py
 	$(PYTHON_KLAYOUT) scripts/spare_picture.py $< $(SPARE_LEFS) --eco $(ECO_FILE) -o $@
+
+# ---------------------------------------------------------------- seeded faults
+# Each new check of the change's testbench must fail on a fault of the
+# flag's logic planted in a copy of the patched sources (eco/faults/NAME).
+ECO_FAULT_CORES ?= 8-11
+
+.PHONY: eco-faults
+eco-faults: $(ECO_DIR)/sources.txt scripts/eco_faults.py
+	@[ -d eco/faults/$(ECO) ] || { echo "eco-faults: no eco/faults/$(ECO)"; exit 1; }
+	taskset -c $(ECO_FAULT_CORES) $(PYTHON) scripts/eco_faults.py --sources $(ECO_SRC) --faults eco/faults/$(ECO) \
+	    --scratch $(ECO_DIR)/faults --jobs 4
 
 # ---------------------------------------------------------------- record
 # Setup and hold through each new net in both modes at both corners, and the

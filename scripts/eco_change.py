@@ -118,6 +118,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     fields = commands.add_parser("fields", help="check a change file and print its base, base commit, patch and base DEF sum")
     fields.add_argument("change")
+    releases = commands.add_parser("releases", help="check the release table and that the README names each release's commit")
+    releases.add_argument("--readme", required=True)
     design = commands.add_parser("design", help="write design.json for the changed sources")
     design.add_argument("--sources", required=True, help="the changed copy, relative to the project root")
     design.add_argument("-o", "--out", required=True)
@@ -128,6 +130,13 @@ def main():
             header, _ = read_change(args.change)
             base = base_release(header, args.change)
             print(header["base"], base["commit"], header["patch"], base["final_def_sha256"], header.get("release", "-"))
+        elif args.command == "releases":
+            table = read_releases()
+            readme = Path(args.readme).read_text()
+            missing = [name for name, row in table.items() if row["commit"] not in readme]
+            if missing:
+                raise ChangeError(f"{args.readme} does not give the full commit of release {', '.join(missing)}")
+            print(f"eco_change: {len(table)} releases in {RELEASES}, each with its commit in {args.readme}")
         else:
             design_file(args.sources, args.out)
     except (ChangeError, OSError, KeyError, json.JSONDecodeError) as problem:

@@ -113,6 +113,14 @@ def read_def(path):
             cuts = [words[i + 1] for i, w in enumerate(words[:-1]) if w == "RECT" and re.match(r"V\d|Pad", words[i + 1])]
             via_cuts[words[1]] = cuts[0] if cuts else "?"
 
+    ports = {}
+    for statement in statements(lines, "PINS"):
+        words = statement.split()
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED") and words[index + 1] == "(":
+                ports[words[1].replace("\\", "")] = (int(words[index + 2]) / units, int(words[index + 3]) / units)
+                break
+
     nets = {}
     for statement in statements(lines, "NETS"):
         words = statement.split()
@@ -130,8 +138,8 @@ def read_def(path):
                 while stop < len(words) and words[stop] not in ("NEW", "+", ";"):
                     stop += 1
                 route_shapes(words[position + 1], words[position + 2:stop], units, via_cuts, shapes, length)
-        nets[name] = {"pins": pins, "shapes": shapes, "length": length}
-    return components, nets
+        nets[name] = {"pins": pins, "shapes": shapes, "length": length, "clock": "USE CLOCK" in statement}
+    return components, nets, ports
 
 
 # ---------------------------------------------------------------- report
@@ -156,8 +164,8 @@ def main():
     try:
         header, edits = read_change(args.change)
         sizes = macro_sizes(args.lef)
-        base_components, base_nets = read_def(args.base)
-        components, nets = read_def(args.def_file)
+        base_components, base_nets, _ = read_def(args.base)
+        components, nets, ports = read_def(args.def_file)
         if set(base_components) != set(components):
             raise ReportError("the change's DEF holds other cells than the base's")
 
@@ -165,23 +173,40 @@ def main():
         used = sorted({name for keyword, names in edits for name in names if SPARE.match(name) and name in components})
         if not used:
             raise ReportError(f"{args.change} uses no spare cell of {args.def_file}")
+        # The logic a spare cell joins is the first design cells or ports
+        # met from it over data nets, through other spare cells of the change.
         net_of = defaultdict(set)
         for net, data in nets.items():
+            if data["clock"] or re.fullmatch(r"spare_x\d+y\d+_lo", net):
+                continue
             for inst, _ in data["pins"]:
                 net_of[inst].add(net)
         rows = []
         for name in used:
             island, kind, _ = SPARE.match(name).groups()
             x, y = centre(components, sizes, name)
-            joined = sorted({inst for net in net_of[name] for inst, _ in nets[net]["pins"]
-                             if inst != "PIN" and not SPARE.match(inst) and inst in components})
-            if joined:
-                distance, nearest = min((abs(x - cx) + abs(y - cy), inst) for inst in joined
-                                        for cx, cy in [centre(components, sizes, inst)])
-                reach = f"{distance:.1f}"
+            found = []
+            seen = {name}
+            frontier = [name]
+            while frontier and not found:
+                reached = []
+                for inst in frontier:
+                    for net in net_of[inst]:
+                        for other, pin in nets[net]["pins"]:
+                            if other == "PIN":
+                                found.append((f"port {pin}", ports[pin]))
+                            elif other not in seen and other in components:
+                                seen.add(other)
+                                if SPARE.match(other):
+                                    reached.append(other)
+                                else:
+                                    found.append((other, centre(components, sizes, other)))
+                frontier = reached
+            if found:
+                distance, nearest = min((abs(x - cx) + abs(y - cy), label) for label, (cx, cy) in found)
+                rows.append((name, island, components[name][0], nearest, f"{distance:.1f}"))
             else:
-                nearest, reach = "spare cells and ports only", "-"
-            rows.append((name, island, components[name][0], nearest, reach))
+                rows.append((name, island, components[name][0], "none", "-"))
 
         # ------------------------------------------------ nets
         changed = sorted(name for name in nets if name in base_nets and nets[name]["shapes"] != base_nets[name]["shapes"])
@@ -236,11 +261,13 @@ def main():
             "   do not edit.", "", title, "~" * len(title), "",
             f"Run {args.run}. Base release {header['base']}, change file ``{args.change}``. The distance",
             "is the Manhattan distance between cell centres from each spare cell to the",
-            "nearest cell of the design on one of its nets.", ""]
+            "nearest cell of the design (or port) that it joins over data nets, through",
+            "the change's other spare cells.", ""]
     out += ["The spare cells used are listed below.", ""]
-    widths = (max(len(r[0]) for r in rows), 8, max(len(r[2]) for r in rows), max(len(r[3]) for r in rows), 9)
+    heads = ("Spare cell", "Island", "Cell", "Nearest cell joined", "Distance")
+    widths = [max(len(str(row[i])) for row in rows + [heads]) for i in range(len(heads))]
     rule = " ".join("=" * w for w in widths)
-    out += [rule, " ".join(h.ljust(w) for h, w in zip(("Spare cell", "Island", "Cell", "Nearest cell joined", "Distance"), widths)).rstrip(), rule]
+    out += [rule, " ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip(), rule]
     for row in rows:
         out.append(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
     out += [rule, ""]
@@ -253,9 +280,10 @@ def main():
         layers = " ".join(layer for layer in sorted(length) if length[layer] > 0)
         net_rows.append((name, "new" if name in created else "rerouted", f"{sum(before.values()):.1f}" if name in base_nets else "-",
                          f"{sum(length.values()):.1f}", layers or "-"))
-    widths = (max(len(r[0]) for r in net_rows), 8, 7, 7, max(6, max(len(r[4]) for r in net_rows)))
+    heads = ("Net", "Kind", "Before", "After", "Layers")
+    widths = [max(len(str(row[i])) for row in net_rows + [heads]) for i in range(len(heads))]
     rule = " ".join("=" * w for w in widths)
-    out += [rule, " ".join(h.ljust(w) for h, w in zip(("Net", "Kind", "Before", "After", "Layers"), widths)).rstrip(), rule]
+    out += [rule, " ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip(), rule]
     for row in net_rows:
         out.append(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
     out += [rule, ""]
@@ -296,9 +324,10 @@ def main():
         out += ["The clock pins that the change moved are listed below, and then the setup",
                 "skew that the timer reports for each clock in the functional mode, in ps,",
                 "before and after the change.", ""]
-        widths = (max(len(m[0]) for m in moves), max(len(m[1]) for m in moves), max(len(m[2]) for m in moves))
+        heads = ("Pin", "Net before", "Net after")
+        widths = [max(len(row[i]) for row in moves + [heads]) for i in range(len(heads))]
         rule = " ".join("=" * w for w in widths)
-        out += [rule, " ".join(h.ljust(w) for h, w in zip(("Pin", "Net before", "Net after"), widths)), rule]
+        out += [rule, " ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip(), rule]
         out += [" ".join(v.ljust(w) for v, w in zip(m, widths)) for m in moves]
         out += [rule, ""]
         rule = "======== ===== ====== ====="

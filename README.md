@@ -25,9 +25,21 @@ green under a faint haze of the M2 to M7 routing, the M8 and M9 supply straps
 in gold and orange, and the pins as ticks outside each edge (M6 magenta, M5
 cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration.rst).
 
+## Releases
+
+Each release is named by its full commit in `doc/releases.csv`, which the
+ECO stage reads, and in the table below. The repository holds no tags. The
+final DEF sums of 1.0 and 1.0.1 were recorded to 16 digits only.
+
+| Release | Commit | Kind | Base | Version field | Sign-off run | Final DEF sha256 |
+|---|---|---|---|---|---|---|
+| 1.0 | a8bc149bb0fba4586da00da4d29a1543dcf29d7a | all-layer | - | 0x01 | 11 | 569d359763531480 |
+| 1.0.1 | 753d1d166e78ace1d2de94459038804992e7d4f4 | same layout | 1.0 | 0x01 | 12 | 569d359763531480 |
+| 1.1 | fe857662a4786fae4217bc3970643001ea9c08ab | all-layer | 1.0 | 0x02 | 15 | 10e26635e4f331a9d1e1d1313929ada971ef718ff530df724206a6cd2bf017eb |
+
 ## Status
 
-**Release 1.1** is commit fe85766 (tag v1.1), an all-layer revision of 1.0
+**Release 1.1** is commit fe85766, an all-layer revision of 1.0
 with the same function at the same frozen outline. It carries 78 islands of
 spare cells (1,326 cells, 1.44% of the placed cells), reads 0x02 in the ID
 register's version field, whose bits are tie cells of their own, and has a
@@ -42,7 +54,7 @@ power and IR figures rest on the abstract SRAM models (typical-only
 Liberty, 5 mW per macro) and are estimates. The table gives each target
 against the figure of run 13.
 
-**Release 1.0.1** is commit 753d1d1 (tag v1.0.1), release 1.0's design with
+**Release 1.0.1** is commit 753d1d1, release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (run 12,
 [runs/12_release_1_0_1.rst](runs/12_release_1_0_1.rst)) ended with `SIGNOFF
@@ -150,13 +162,15 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS, the hand-off views (which sign-off's `rebuilt` check compares with `views/`), the full sign-off run and the own checks, among them the bank note, the checks of the hand-off views, the picture and the tables of the integration notes (run time: see the Status section). The time of each check and of the whole target go to `build/signoff/check_times.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
+| `make signoff` | Every stage from synthesis to GDS of release 1.1, the metal-only change of release 1.2 (`eco/credit_wait.eco`) on that layout, the hand-off views of both (which sign-off's `rebuilt` check compares with `views/1.1` and `views/1.2`), the sign-off command on `signoff/becrux_psc.toml` and then on `signoff/becrux_psc_eco_credit_wait.toml`, one after the other, and the own checks of each: for 1.1 the bank note, the checks of the hand-off views, the pictures and the tables of the integration notes; for 1.2 its views, configuration, picture, seeded faults, record, Vt mix, scan shift and four-state reset. The time of each check and of the whole target go to `build/signoff/check_times.rst` and `check_times_eco.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
 | `make views` | Abstract LEF, Liberty models at SS and FF, SDC of each mode, port stub, netlist, SPEF and GDS in `build/views`, with their checks. Each view but the netlist, SPEF and GDS opens with a comment naming the release, which is set once by `RELEASE` in `scripts/views.mk` (now 1.1) |
-| `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
+| `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/1.1`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
 | `make place` | Synthesis to detailed placement, redone by content |
 | `make eco` | Hold repair on the extracted routed block |
 | `make eco-metal ECO=NAME` | The metal-only change `eco/NAME.eco` on the routed block of its base release, into `build/eco/NAME/` (see below) |
+| `make ECO=NAME eco-views`, `eco-views-commit`, `eco-record`, `eco-picture`, `eco-faults`, `eco-sources` | The views of the release that the change makes (committed in `views/RELEASE`), its record in `doc/eco_NAME.rst`, its picture, its seeded faults and its patched sources alone |
+| `make eco-configs`, `make eco-config-check`, `make eco-refusals` | The sign-off configurations of the changes from the main one, their check, and the stage's refusal of two bad clock-pin edits |
 | `make ir`, `make ir-routed` | Static IR drop of the floorplan grid and of the routed grid |
 | `make ir-sources`, `make ir-compare` | Feed points against the plan, routed-grid drop against sign-off's |
 | `make vt-mix`, `make utilization`, `make scan-shift`, `make reset-x`, `make bank-note` | The own checks |
@@ -173,44 +187,63 @@ Build products go to `build/`, which is best made a link to a folder under
 A late functional fix can go into a release's routed block in metal and vias
 alone. It draws on the version field's tie cells (one TIEHIx1 or TIELOx1 a
 bit) and on the spare-cell islands of `flow/spares.tcl`, whose inputs are
-tied low and whose outputs are open. `make eco-metal ECO=NAME` reads the
-change file `eco/NAME.eco`, applies its edits to the base release's final
-database with `flow/eco_metal.tcl` and writes the changed block to
-`build/eco/NAME/layout/`: database, DEF, netlist, SPEF, GDS, the final checks
-and the timing of both modes at SS and FF, with the base's timing beside it
-(`base_timing.rpt`). No cell is added, removed, moved or resized. The changed
-nets alone lose their wires and are routed again incrementally, and every
-other wire stays as it was. The stage fails on an unknown instance, pin or
-net, on an input left open, on a net with several drivers or none, on any
-router violation and on any cell that changed.
+tied low and whose outputs are open ([doc/spares.png](doc/spares.png)).
+`make eco-metal ECO=NAME` reads the change file `eco/NAME.eco`, applies its
+edits to the base release's final database with `flow/eco_metal.tcl` and
+writes the changed block to `build/eco/NAME/layout/`: database, DEF,
+netlist, SPEF, GDS, the final checks, the timing of both modes at SS and FF
+with the base's timing beside it (`base_timing.rpt`), and for a moved clock
+pin `clock_pins.rpt`. No cell is added, removed, moved or resized. The
+changed nets alone lose their wires and are routed again incrementally; the
+router may move a few neighbouring wires. The stage reads both modes'
+constraints again after the edits. It fails on an unknown instance, pin or
+net, on an input left open, on a net with several drivers or none, on a
+clock-pin edit of a cell that is not a spare flop or onto a net that is not
+a clock net (`make eco-refusals` shows both), on any router violation, slew
+or capacitance violation and on any cell that changed.
 
-The base layout is built where it is missing, from the base release's own
-commit, in `build/eco/base/TAG/` and by that commit's Makefile with its own
-router settings, so that it repeats the release's layout. The RTL patch is
-applied to a copy of the same commit's sources in `build/eco/NAME/src`, which
-is synthesized there by its own script. `signoff/becrux_psc_eco.toml` judges
-the result against that netlist (`-D change=NAME`), and its `[frozen]` table
-holds the cells, fill, pins and outline of the base and its supply layers from
-V7 up. `ECO_BASE_DIR` (a layout folder) and `ECO_SRC_DIR` (a copy of the
-project) take the base and the sources from elsewhere.
+The base is the release that the change file names in `doc/releases.csv`.
+Its layout is the head's own `build/layout`, which `make` rebuilds from the
+head's RTL and scripts, and the stage checks that its final DEF carries the
+table's sum; `ECO_BASE_FROM=commit` builds it instead from the release's
+commit, in `build/eco/base/RELEASE/`, by that commit's Makefile. The patch
+goes on a copy of the head's files in `build/eco/NAME/src`, which is
+synthesized there by its own script. Each change has its own sign-off
+configuration, `signoff/becrux_psc_eco_NAME.toml`, which
+`scripts/eco_config.py` writes from `signoff/becrux_psc.toml` and the
+change's overlay `eco/NAME.toml` (`make eco-configs`; `make
+eco-config-check` fails on a committed file that differs). Its `[frozen]`
+table holds the cells, fill, pins and outline of the base and its supply
+layers from V7 up. A change that makes a release builds that release's
+views (`make ECO=NAME eco-views`, committed by `eco-views-commit` in
+`views/RELEASE`), its record (`eco-record`, the spare cells, nets, new
+paths, clock pins and layers into `doc/eco_NAME.rst`), its picture
+(`eco-picture`) and its seeded faults (`eco-faults`, each a fault of the
+change's logic that a check of its testbench must catch).
+`scripts/eco_match.py` finds the nets of the routed base that a change can
+reuse, by simulating the base's netlist and the synthesized netlist of the
+patched RTL from the same register values.
 
 A change file holds one statement a line, and `#` starts a comment. The
 following table lists the statements.
 
 | Statement | Meaning |
 |---|---|
-| `base TAG` | The base release, a git tag |
-| `patch FILE` | The RTL patch that goes with the change, applied with `patch -p1` |
-| `base_def_sha256 SUM` | Optional sha256 of the base's `final.def`, checked before the edits |
+| `base RELEASE` | The base release, a row of `doc/releases.csv` |
+| `release RELEASE` | The release that the change makes, where it makes one |
+| `patch FILE` | The RTL, testbench and model patch that goes with the change, applied with `patch -p1` |
+| `base_def_sha256 SUM` | Optional; must equal the base's sum in `doc/releases.csv` |
 | `net NAME` | A new signal net |
 | `disconnect INSTANCE PIN` | The pin leaves its net |
 | `connect INSTANCE PIN NET` | A free pin joins the net |
 | `tie_swap FROM TO` | Every reader on the net of tie cell FROM moves to the output of tie cell TO, of the other value, which gets a new net if it has none |
+| `clock_pin INSTANCE PIN NET` | A spare flop's clock pin moves onto the clock net NET |
 
 The edits are made in the order given. Names are those of the database, and
-a bracket may be written without its backslash. `eco/version_bit1.eco` clears
-bit 1 of the version field (`ID_VERSION` from 8'h02 to 8'h00): the one reader
-of bit 1's TIEHI net moves to bit 0's TIELO.
+a bracket may be written without its backslash. `eco/credit_wait.eco` is
+release 1.2 (specification, section 8.6). `eco/version_bit1.eco` is a
+trial that clears bit 1 of the version field (`ID_VERSION` from 8'h02 to
+8'h00) by moving the one reader of bit 1's TIEHI net to bit 0's TIELO.
 
 ## Tools
 
@@ -234,5 +267,5 @@ KLayout and Python 3 with pytest are used as well.
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table and records |
 | `doc/` | Specification, interface, review |
-| `views/` | Hand-off views of the release for the integrator (`make views-commit`) |
+| `views/1.1`, `views/1.2` | Hand-off views of releases 1.1 (`make views-commit`, held by `signoff/becrux_psc.toml`) and 1.2 (`make ECO=credit_wait eco-views-commit`, held by `signoff/becrux_psc_eco_credit_wait.toml`) for the integrator |
 | `tools/` | Everything that names a tool |
