@@ -147,7 +147,7 @@ run 13. The command ended::
 The build products of the release, which stay out of the repository, are
 the netlist (12,414,524 bytes, sha256 4c622814...0c35d97), the SPEF
 (175,883,173 bytes, sha256 8a9ab2ae...6e97f58) and the GDS (224,862,808
-bytes, sha256 99511ebe...4e62eb5d; its header holds the date of writing).
+bytes, sha256 99511ebe...4e62eb5d; its header holds the date of writing, so no rebuild gives that sum; from commit 0a459d4 on the GDS carries no date, and the same DEF streams to sha256 68c688cb...
 Release 1.1 is this commit.
 
 5 What the spares cost

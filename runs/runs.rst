@@ -28,6 +28,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 13  d00ebaf   SIGNOFF PASS  +35.9    0         +10.4  7 edges  0    14,838 um2    13_release_1_1.rst
 14  d00ebaf   ECO, partial  +35.9    0         +10.4  n/a      0    14,838 um2    14_eco_trial.rst
 15  fe85766   release PASS  +35.9    0         +10.4  7 edges  0    14,838 um2    13_release_1_1.rst
+16  0109769   PASS, partial +35.9    0         +10.4  7 edges  0    14,838 um2    16_release_1_2_record.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -41,3 +42,6 @@ the release run, on the layout of run 10. Run 12, release 1.0.1, rebuilt
 that layout bit for bit and signed it off with longer tool time-outs.
 Run 13 is the recorded sign-off of the layout with spare cells, and run 14
 a trial metal-only change on it, judged by six checks.
+Run 16 rebuilt the 1.1 layout bit for bit and signed it off, and ran the
+1.2 change on it; its 1.2 sign-off was stopped with the working session
+after the checks that its record lists had passed.

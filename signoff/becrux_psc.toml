@@ -6,15 +6,15 @@
 include = "signoff/becrux_psc.limits.toml"
 design  = "design.json"
 
-# Every tool run of the sign-off command may take 8 times its base time-out
-# (160 minutes). The longest tool runs are the routing check's DRC of one
-# die tile and the single-threaded constraint audits at SS. Tile 17 took 47
-# minutes in run 11 and 76 in run 12, which shared the machine with another
-# sign-off run; the audits took 27 and 30 minutes (func, shift) in run 11,
-# 42 and 46 in run 12, and 57 and more than 60 on a slower machine of this
-# kind, where the default patience of 3 stopped the shift audit at 60
-# minutes. 160 minutes is at least twice each of these.
-patience = 8
+# Every tool run of the sign-off command may take 12 times its base time-out
+# (240 minutes). The longest tool run is the routing check's DRC of die tile
+# 17: 47 minutes in run 11, 76 in run 12 beside another sign-off run, and 116
+# in run 16, whose first 24 minutes a CI run shared. The single-threaded
+# constraint audits at SS took 27 and 30 minutes (func, shift) in run 11, 42
+# and 46 in run 12, and 57 and more than 60 on a slower machine of this kind,
+# where the default patience of 3 stopped the shift audit at 60 minutes. 240
+# minutes is about twice the longest of these.
+patience = 12
 
 # The layout judged. CI judges the placement checks and the die-area goal
 # on the detailed placement (-D layout_stage=place_detail), and a trial

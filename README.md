@@ -39,6 +39,22 @@ final DEF sums of 1.0 and 1.0.1 were recorded to 16 digits only.
 
 ## Status
 
+**Release 1.2** is in progress: a metal-only revision of 1.1 that adds the
+flag CREDIT_WAIT (ERROR bit 6, interface specification section 4.3) from 14
+spare cells and reads 0x03 in the version field (specification, section
+8.6). It is built by `make signoff` from this repository: the 1.1 layout
+from the head's own RTL and scripts, then `eco/credit_wait.eco` on it, with
+its patch `eco/credit_wait.patch` (RTL, testbench and model), its views in
+`views/1.2` and its sign-off configuration
+`signoff/becrux_psc_eco_credit_wait.toml`, which is the verdict of 1.2. Run
+16 ([runs/16_release_1_2_record.rst](runs/16_release_1_2_record.rst)),
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0109769, rebuilt
+the 1.1 layout bit for bit (final DEF and GDS) and ended `SIGNOFF PASS
+becrux_psc: 28 passed` on it; its run of the 1.2 configuration was stopped
+at the end of the working session, after the checks that the record lists
+had passed. 1.2 is not signed off, and no release commit is declared; the
+recorded and the release run of 1.2 are the next work.
+
 **Release 1.1** is commit fe85766, an all-layer revision of 1.0
 with the same function at the same frozen outline. It carries 78 islands of
 spare cells (1,326 cells, 1.44% of the placed cells), reads 0x02 in the ID
@@ -52,7 +68,7 @@ and the trial metal-only change in [runs/14_eco_trial.rst](runs/14_eco_trial.rst
 No sign-off item is open, so there is no `signoff/pending` file. Timing,
 power and IR figures rest on the abstract SRAM models (typical-only
 Liberty, 5 mW per macro) and are estimates. The table gives each target
-against the figure of run 13.
+against the figure of run 16 (equal to run 13's).
 
 **Release 1.0.1** is commit 753d1d1, release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
@@ -62,14 +78,19 @@ PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
 **Release 1.0** is commit a8bc149 (run 11,
 [runs/11_release_1_0.rst](runs/11_release_1_0.rst)).
 
-Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12
-and 82.4 in run 13 once the layout was built (runs 12 and 13 shared the
-machine with other runs for part of the time), and `make signoff` adds
-about 3 minutes of own checks and, from an empty build folder, about
-10 minutes of synthesis and layout. Times vary between machines of this
-kind; each run writes its own to `build/signoff/check_times.rst`.
+Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
+82.4 in run 13 and 136.6 in run 16 once the layout was built (runs 12, 13
+and 16 shared the machine with other runs for part of the time; in run 16
+the DRC of die tile 17 alone took about two hours). From an empty build
+folder `make signoff` adds about 10 minutes of synthesis and layout, and the
+1.2 change, its synthesis and views about 15 more. In run 16 the first
+configuration's command ended 164.6 minutes after the start; the whole
+target, with the second configuration, was not measured. A single command
+peaked at 28.5 GB of memory, so the two run one after the other. Times vary
+between machines of this kind; each run writes its own to
+`build/signoff/check_times.rst` and `check_times_eco.rst`.
 
-| Target | Limit | Measured in run 13 | Source |
+| Target | Limit | Measured in run 16 (release 1.1 layout) | Source |
 |---|---|---|---|
 | Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +35.9 ps worst, TNS 0 (estimate) | sign-off `slack` |
 | Hold at SS, TT and FF, extracted | slack >= 0 | +10.4 ps worst, on a window bank's write data at FF (estimate) | sign-off `slack` |
@@ -126,7 +147,20 @@ Open items and known weaknesses:
 - The spares' reach is largest in the window channel (about 70 um), whose
   rows hold bank registers and no island. A fix that uses a spare flop
   leaves it out of scan test. The metal-only ECO stage's rebuild of a base
-  from a release tag has not run through a full layout.
+  from a release commit (`ECO_BASE_FROM=commit`) has not run through a full
+  layout; the head's own rebuild of 1.1 has (run 16).
+- Release 1.2 uses two spare flops and twelve spare gates that are on no
+  scan chain, so the flag's logic and the bit-6 payload are not covered by
+  scan test, only by the testbench and the equivalence checks.
+- Two faults of the 1.2 logic cannot be seen at the ports, so no bench check
+  catches them: a clear that wins over a set in the same core cycle (it
+  looks like a bridge one cycle slower) and a bit-6 payload flop on an
+  ungated `hclk` leaf (the AHB master holds the write data through the wait
+  states). Sign-off's `equiv` and `rtl` hold the netlist to the RTL, in which
+  the set wins, and its `crossings` check holds the payload flop to the
+  gated clock. The testbench does not drive a STEP held behind a gather still
+  entering the window or a running restore, and the reference model works
+  per descriptor, so it cannot express those holds.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
   by a model of its cause.
