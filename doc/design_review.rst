@@ -242,14 +242,16 @@ gave the findings below. The revision was planned from them.
        run and final DEF sum, and the README repeats it. The ECO stage takes its
        base from the head's own layout once that layout's DEF carries the table's
        sum, or builds it from the release's commit (``ECO_BASE_FROM=commit``).
-     - ``make eco-metal ECO=version_bit1`` in a clean clone (run 16)
+     - ``make eco-metal ECO=version_bit1`` from committed files on the 1.1 layout that
+       run 16 rebuilt bit for bit (working tree)
    * - DR-29
      - A clean rebuild of release 1.1 gave the final DEF of its record bit for bit
        but another GDS, whose header held the date of writing.
      - Low
      - The GDS is streamed without timestamps. The records say which earlier GDS
        sums carried a date.
-     - Two streams of one DEF give one GDS; run 16 against its record
+     - Two streams of one DEF and run 16's clean rebuild give one GDS
+       (sha256 68c688cb...)
    * - DR-30
      - The ECO sign-off configuration was a copy of the main one, so a later fix to
        one would not reach the other.
@@ -281,8 +283,9 @@ gave the findings below. The revision was planned from them.
      - High
      - The flop's clock pin moves onto the leaf of the payload clock gate that
        loads bits 0 to 5 (specification, section 8.4).
-     - Sign-off ``crossings`` of 1.2 (qualified payload), and a seeded fault with
-       an ungated bit-6 flop that the bench catches
+     - Sign-off ``crossings`` of 1.2 (qualified payload), passed in run 16. The bench
+       cannot see an ungated bit-6 flop at the ports, since the master holds the
+       write data through the wait states
    * - DR-34
      - The ECO stage refused every pin and net that is not of signal type, so it
        could not move a flop's clock pin.
@@ -291,7 +294,8 @@ gave the findings below. The revision was planned from them.
        which is routed again as a clock net, and the stage reports the skew of
        both clocks. It refuses a flop that is not spare and a net that is not a
        clock.
-     - ``make eco-refusals`` (both refused), ``clock_pins.rpt`` of run 16
+     - ``make eco-refusals`` (both refused), ``clock_pins.rpt`` of the change on
+       the layout of run 16
    * - DR-35
      - ``ahb_hwdata[6]`` had no port buffer, since it was unread, and sign-off's
        ``electrical`` wants one at every port that switches.
@@ -305,8 +309,9 @@ gave the findings below. The revision was planned from them.
      - Medium
      - The stage reads both modes' constraints again after the edits, and the new
        paths' figures are taken from the routed change.
-     - ``clock_pins.rpt`` and ``new_paths.rpt`` of run 16 (the moved flop timed
-       in group ``hclk``), sign-off ``slack`` of 1.2
+     - ``clock_pins.rpt`` and ``new_paths.rpt`` of the change on the layout of
+       run 16 (the moved flop timed in group ``hclk``), sign-off ``slack`` of
+       1.2 in run 16
 
 3 Checked and found sound
 =========================

@@ -73,8 +73,8 @@ routing check's DRC of die tile 17 alone about two hours, and ``make
 signoff`` had run 164.6 minutes when the second configuration started.
 
 The second configuration, ``signoff/becrux_psc_eco_credit_wait.toml``,
-started at once on the 1.2 change. It was stopped after 67 minutes, with the
-working session, before its routing, IR, clock, constraint and record checks
+started at once on the 1.2 change. It was stopped after 67 minutes, to land
+the work within the session, before its routing, IR, clock, constraint and record checks
 had ended. By then these had passed::
 
     PASS  rebuilt      6 of 6 items passed, 7 s      (views/1.2)

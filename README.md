@@ -51,8 +51,9 @@ its patch `eco/credit_wait.patch` (RTL, testbench and model), its views in
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0109769, rebuilt
 the 1.1 layout bit for bit (final DEF and GDS) and ended `SIGNOFF PASS
 becrux_psc: 28 passed` on it; its run of the 1.2 configuration was stopped
-at the end of the working session, after the checks that the record lists
-had passed. 1.2 is not signed off, and no release commit is declared; the
+after 67 minutes, to land the work, once 21 checks had passed (rebuilt,
+equiv, rtl, frozen, crossings, gatesim, drc, electrical and slack among
+them); routing, IR, clocks and the constraint checks of 1.2 did not end. 1.2 is not signed off, and no release commit is declared; the
 recorded and the release run of 1.2 are the next work.
 
 **Release 1.1** is commit fe85766, an all-layer revision of 1.0
