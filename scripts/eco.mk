@@ -189,12 +189,29 @@ eco-faults: $(ECO_DIR)/sources.txt scripts/eco_faults.py
 # ---------------------------------------------------------------- record
 # Setup and hold through each new net in both modes at both corners, and the
 # spare cells, nets and layers of the change, into doc/eco_NAME.rst, which
-# the specification includes. RUN_LABEL names the run.
+# the specification includes. RUN_LABEL names the run. The paths are timed
+# on the parasitics that the sign-off of the change extracted (ECO_PARASITICS),
+# one mode and corner a session, so the sign-off must have run first; make
+# signoff runs this after it.
+ECO_PARASITICS ?= build/signoff/becrux_psc_eco-$(ECO)/parasitics
+ECO_PATH_SCENES := func_SS func_FF shift_SS shift_FF
+
 .PHONY: eco-record
-$(ECO_LAYOUT)/new_paths.rpt: $(ECO_LAYOUT)/final.odb flow/eco_paths.tcl $(SETTINGS) $(ECO_FILE)
-	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_FILE=$(ECO_FILE) REPORT=$@ \
+$(ECO_LAYOUT)/new_paths_%.rpt: $(ECO_LAYOUT)/final.odb flow/eco_paths.tcl $(SETTINGS) $(ECO_FILE)
+	@[ -f $(ECO_PARASITICS)/$(lastword $(subst _, ,$*)).spef ] || \
+	    { echo "eco-record: no $(ECO_PARASITICS)/$(lastword $(subst _, ,$*)).spef; run the sign-off of $(ECO_CONFIG) first"; exit 1; }
+	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_FILE=$(ECO_FILE) REPORT=$@ MODE=$(firstword $(subst _, ,$*)) \
+	    CORNER=$(lastword $(subst _, ,$*)) PARASITICS=$(ECO_PARASITICS)/$(lastword $(subst _, ,$*)).spef \
 	    SDC_FUNC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc \
-	    $(PNR_RUN) flow/eco_paths.tcl > $(ECO_LAYOUT)/eco_paths.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_paths.log; rm -f $@; exit 1; }
+	    $(PNR_RUN) flow/eco_paths.tcl > $(ECO_LAYOUT)/eco_paths_$*.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/eco_paths_$*.log; rm -f $@; exit 1; }
+
+# Each sign-off run extracts anew, so the paths are timed again every time.
+.PHONY: $(ECO_LAYOUT)/new_paths.rpt
+$(ECO_LAYOUT)/new_paths.rpt:
+	@rm -f $(foreach scene,$(ECO_PATH_SCENES),$(ECO_LAYOUT)/new_paths_$(scene).rpt)
+	@$(MAKE) --no-print-directory ECO=$(ECO) $(foreach scene,$(ECO_PATH_SCENES),$(ECO_LAYOUT)/new_paths_$(scene).rpt)
+	@cat $(foreach scene,$(ECO_PATH_SCENES),$(ECO_LAYOUT)/new_paths_$(scene).rpt) > $@
 
 eco-record: $(ECO_LAYOUT)/new_paths.rpt $(ECO_LAYOUT)/final.def scripts/eco_report.py
 	$(PYTHON) scripts/eco_report.py --base $(ECO_BASE_DIR)/final.def --def $(ECO_LAYOUT)/final.def --change $(ECO_FILE) \

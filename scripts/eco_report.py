@@ -230,10 +230,10 @@ def main():
         # ------------------------------------------------ new paths
         scenes = ["func_ss", "func_ff", "shift_ss", "shift_ff"]
         slacks = defaultdict(dict)
-        parasitics = None
+        parasitics = []
         for line in Path(args.paths).read_text().splitlines():
             if line.startswith("# written by"):
-                parasitics = line.split("parasitics", 1)[1].strip()
+                parasitics.append(line.split("parasitics", 1)[1].strip())
                 continue
             words = line.split()
             if not words or words[0] == "net":
@@ -244,6 +244,13 @@ def main():
         missing = [name for name in created if name not in slacks]
         if missing:
             raise ReportError(f"{args.paths} has no paths of {', '.join(missing)}")
+        for name in created:
+            absent = [f"{scene} {check}" for scene in scenes for check in ("setup", "hold")
+                      if (scene, check) not in slacks[name]]
+            if absent:
+                raise ReportError(f"{args.paths} has no {', '.join(absent)} line for {name}")
+        if not parasitics:
+            raise ReportError(f"{args.paths} names no parasitics")
 
         # ------------------------------------------------ clock pins
         clock_lines = []
@@ -291,8 +298,9 @@ def main():
         out += [f"Nets of the base that the change removed: {', '.join(removed)}.", ""]
 
     out += ["The worst setup and hold slack, in ps, of the paths through each new net",
-            "is listed below for both modes at SS and FF, from the change's extraction",
-            f"({parasitics}). A dash marks a net with no constrained path of that kind,",
+            "is listed below for both modes at SS and FF, timed one mode and corner a",
+            "session on the parasitics that the sign-off extracted from the change",
+            f"({', '.join(sorted(set(parasitics)))}). A dash marks a net with no constrained path of that kind,",
             "such as the hold of the bridge payload into the core, which the constraints",
             "do not time.", ""]
     heads = ["Net"] + [f"{scene.split('_')[0]} {scene.split('_')[1].upper()} {check}" for check in ("setup", "hold") for scene in scenes]

@@ -252,7 +252,9 @@ table holds the cells, fill, pins and outline of the base and its supply
 layers from V7 up. A change that makes a release builds that release's
 views (`make ECO=NAME eco-views`, committed by `eco-views-commit` in
 `views/RELEASE`), its record (`eco-record`, the spare cells, nets, new
-paths, clock pins and layers into `doc/eco_NAME.rst`), its picture
+paths, clock pins and layers into `doc/eco_NAME.rst`; the new paths are
+timed one mode and corner a session on the parasitics that the sign-off of
+the change extracted, so it runs after that sign-off), its picture
 (`eco-picture`) and its seeded faults (`eco-faults`, each a fault of the
 change's logic that a check of its testbench must catch).
 `scripts/eco_match.py` finds the nets of the routed base that a change can
