@@ -179,21 +179,28 @@ layout: gds picture views
 # From a clean tree: every stage from synthesis to GDS, the metal-only
 # revision that the head releases (RELEASE_ECO) on that layout, the hand-off
 # views of both, the sign-off command on each configuration and then the
-# project's own checks, which OWN_CHECKS and ECO_OWN_CHECKS name as make
-# targets. The two sign-off runs go one after the other, because each takes
-# up to half of the machine's memory. The own checks run even when a command
+# project's own checks, which OWN_CHECKS, ECO_EARLY_CHECKS and
+# ECO_LATE_CHECKS name as make targets. The two sign-off commands go one
+# after the other, because each takes up to half of the machine's memory.
+# The revision is built, and its own checks that need no sign-off report
+# are run, beside the first command (log: build/signoff/eco_early.log);
+# eco-record times the revision's new paths on the parasitics of its own
+# sign-off, so it runs after that. The own checks run even when a command
 # fails, and any failure fails the target. The bench runs ahead of the bank
 # note, which reads its logs. SIGNOFF_FLAGS=--record writes the runs'
 # figures to runs/signoff.csv.
-OWN_CHECKS     ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes spare-note
-RELEASE_ECO    ?= credit_wait
-ECO_OWN_CHECKS ?= eco-config-check eco-views eco-picture eco-faults eco-record
-ECO_CHECK_VARS  = CHECK_DIR=build/own_eco VT_DESIGN=build/eco/$(RELEASE_ECO)/layout/final.def \
+OWN_CHECKS       ?= vt-mix utilization scan-shift reset-x ir-sources ir-compare bench bank-note views picture integration-notes spare-note
+RELEASE_ECO      ?= credit_wait
+ECO_EARLY_CHECKS ?= vt-mix scan-shift reset-x eco-config-check eco-views eco-picture eco-faults
+ECO_LATE_CHECKS  ?= eco-record
+ECO_CHECK_VARS    = CHECK_DIR=build/own_eco VT_DESIGN=build/eco/$(RELEASE_ECO)/layout/final.def \
     SCAN_NETLIST=build/eco/$(RELEASE_ECO)/layout/final.v SCAN_REPORT=$(LAYOUT_DIR)/scan_chains_cts.rpt \
     RESET_RTL_DIR=build/eco/$(RELEASE_ECO)/src/rtl
-ECO_SIGNOFF_OUT := build/signoff/becrux_psc_eco-$(RELEASE_ECO)
-SIGNOFF_FLAGS  ?=
-RUN_LABEL      ?= local
+ECO_SIGNOFF_OUT  := build/signoff/becrux_psc_eco-$(RELEASE_ECO)
+ECO_EARLY_LOG    := build/signoff/eco_early.log
+ECO_BUILT        := build/signoff/eco_built
+SIGNOFF_FLAGS    ?=
+RUN_LABEL        ?= local
 
 # The times of the runs' checks go to build/signoff/check_times.rst and
 # check_times_eco.rst, with the elapsed time of each command and of the
@@ -202,8 +209,10 @@ RUN_LABEL      ?= local
 SIGNOFF_START := $(shell date +%s)
 
 signoff: gds views-files
-	@status=0; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-metal eco-views-files || status=2; \
+	@status=0; mkdir -p build/signoff; rm -f $(ECO_BUILT) $(ECO_EARLY_LOG); \
+	{ $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-metal eco-views-files && touch $(ECO_BUILT) \
+	  && $(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) ECO=$(RELEASE_ECO) RUN_LABEL="$(RUN_LABEL)" \
+	         $(ECO_EARLY_CHECKS); } > $(ECO_EARLY_LOG) 2>&1 & eco_early=$$!; \
 	start=$$(date +%s); \
 	signoff run signoff/becrux_psc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	command_s=$$(( $$(date +%s) - start )); \
@@ -213,14 +222,16 @@ signoff: gds views-files
 	$(PYTHON) scripts/check_times.py $(SIGNOFF_OUT)/report.json --run "$(RUN_LABEL)" \
 	    --command-seconds $$command_s --make-seconds $$(( $$(date +%s) - $(SIGNOFF_START) )) \
 	    -o build/signoff/check_times.rst || status=1; \
-	if [ $$status -eq 2 ]; then \
-	    echo "make signoff: the revision $(RELEASE_ECO) was not built, so its sign-off did not run"; \
+	wait $$eco_early || status=1; \
+	echo "==== revision $(RELEASE_ECO): build and early own checks ($(ECO_EARLY_LOG))"; cat $(ECO_EARLY_LOG); \
+	if [ ! -f $(ECO_BUILT) ]; then \
+	    echo "make signoff: the revision $(RELEASE_ECO) was not built, so its sign-off did not run"; status=1; \
 	else \
 	    start=$$(date +%s); \
 	    signoff run signoff/becrux_psc_eco_$(RELEASE_ECO).toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	    command_s=$$(( $$(date +%s) - start )); \
 	    $(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) ECO=$(RELEASE_ECO) RUN_LABEL="$(RUN_LABEL)" \
-	        vt-mix scan-shift reset-x $(ECO_OWN_CHECKS) || status=1; \
+	        ECO_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics $(ECO_LATE_CHECKS) || status=1; \
 	    $(PYTHON) scripts/check_times.py $(ECO_SIGNOFF_OUT)/report.json --run "$(RUN_LABEL)" \
 	        --command-seconds $$command_s --make-seconds $$(( $$(date +%s) - $(SIGNOFF_START) )) \
 	        -o build/signoff/check_times_eco.rst || status=1; \
