@@ -308,10 +308,12 @@ gave the findings below. The revision was planned from them.
        exceptions' register lists.
      - Medium
      - The stage reads both modes' constraints again after the edits, and the new
-       paths' figures are taken from the routed change.
-     - ``clock_pins.rpt`` and ``new_paths.rpt`` of the change on the layout of
-       run 16 (the moved flop timed in group ``hclk``), sign-off ``slack`` of
-       1.2 in run 16
+       paths are timed on the parasitics that the change's own sign-off
+       extracts, one mode and corner a session, after that sign-off.
+     - ``clock_pins.rpt`` of the change on the layout of run 16 (the moved flop
+       timed in group ``hclk``), sign-off ``slack`` of 1.2 in run 16, and
+       ``new_paths.rpt`` on the sign-off's parasitics of the same layout
+       (run 17's record)
 
 3 Checked and found sound
 =========================

@@ -29,6 +29,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 14  d00ebaf   ECO, partial  +35.9    0         +10.4  n/a      0    14,838 um2    14_eco_trial.rst
 15  fe85766   release PASS  +35.9    0         +10.4  7 edges  0    14,838 um2    13_release_1_1.rst
 16  0109769   PASS, partial +35.9    0         +10.4  7 edges  0    14,838 um2    16_release_1_2_record.rst
+17  7cac443   PASS, partial +35.9    0         +10.4  7 edges  0    14,838 um2    17_release_1_2_checks.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -45,3 +46,6 @@ a trial metal-only change on it, judged by six checks.
 Run 16 rebuilt the 1.1 layout bit for bit and signed it off, and ran the
 1.2 change on it; its 1.2 sign-off was stopped after 67 minutes, once
 the 21 checks that its record lists had passed.
+Run 17 signed off the rebuilt 1.1 layout again in a clone beside the locked
+limits (lock passed) and was ended when its 1.2 configuration started; the
+1.2 checks that run 16 left open were run on their own on the same layout.

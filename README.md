@@ -49,12 +49,18 @@ its patch `eco/credit_wait.patch` (RTL, testbench and model), its views in
 `signoff/becrux_psc_eco_credit_wait.toml`, which is the verdict of 1.2. Run
 16 ([runs/16_release_1_2_record.rst](runs/16_release_1_2_record.rst)),
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0109769, rebuilt
-the 1.1 layout bit for bit (final DEF and GDS) and ended `SIGNOFF PASS
-becrux_psc: 28 passed` on it; its run of the 1.2 configuration was stopped
-after 67 minutes, to land the work, once 21 checks had passed (rebuilt,
-equiv, rtl, frozen, crossings, gatesim, drc, electrical and slack among
-them); routing, IR, clocks and the constraint checks of 1.2 did not end. 1.2 is not signed off, and no release commit is declared; the
-recorded and the release run of 1.2 are the next work.
+the 1.1 layout bit for bit (final DEF and GDS), ended `SIGNOFF PASS
+becrux_psc: 28 passed` on it and passed 21 checks of the 1.2 configuration
+before it was stopped. Run 17
+([runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)), the same
+target on a clean clone of 7cac443 beside the locked limits, ended
+`SIGNOFF PASS becrux_psc: 29 passed` with `lock` passed and was ended when
+its 1.2 configuration started; the six 1.2 checks that run 16 left open
+(ir, clocks, sdc, constrained, exceptions, routing) then passed on their
+own on the same 1.2 layout, so only `goals` and `record` of 1.2 have not
+passed in a run. Runs with `--only` are no sign-off: 1.2 is not signed off,
+and no release commit is declared; the recorded and the release run of 1.2
+are the next work.
 
 **Release 1.1** is commit fe85766, an all-layer revision of 1.0
 with the same function at the same frozen outline. It carries 78 islands of
@@ -69,7 +75,7 @@ and the trial metal-only change in [runs/14_eco_trial.rst](runs/14_eco_trial.rst
 No sign-off item is open, so there is no `signoff/pending` file. Timing,
 power and IR figures rest on the abstract SRAM models (typical-only
 Liberty, 5 mW per macro) and are estimates. The table gives each target
-against the figure of run 16 (equal to run 13's).
+against the figure of run 17 (equal to runs 13 and 16).
 
 **Release 1.0.1** is commit 753d1d1, release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
@@ -80,18 +86,21 @@ PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
 [runs/11_release_1_0.rst](runs/11_release_1_0.rst)).
 
 Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
-82.4 in run 13 and 136.6 in run 16 once the layout was built (runs 12, 13
-and 16 shared the machine with other runs for part of the time; in run 16
-the DRC of die tile 17 alone took about two hours). From an empty build
-folder `make signoff` adds about 10 minutes of synthesis and layout, and the
-1.2 change, its synthesis and views about 15 more. In run 16 the first
-configuration's command ended 164.6 minutes after the start; the whole
-target, with the second configuration, was not measured. A single command
-peaked at 28.5 GB of memory, so the two run one after the other. Times vary
-between machines of this kind; each run writes its own to
+82.4 in run 13, 136.6 in run 16 and 158.3 in run 17 once the layout was
+built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
+the time; the routing check alone is the longest, 136 to 158 minutes inside
+a whole run). From an empty build folder `make signoff` adds about 25
+minutes of synthesis, layout and views before the first command; the 1.2
+change, its views and its report-free own checks are built beside that
+command, and its new-path timing (about 10 minutes) follows its own
+command. In run 17 the first configuration's command ended 184.5 minutes
+after the start; the whole target, with the second configuration, has not
+yet been measured and is expected near five and a half hours. A single
+command peaked at 28.5 GB of memory, so the two run one after the other.
+Times vary between machines of this kind; each run writes its own to
 `build/signoff/check_times.rst` and `check_times_eco.rst`.
 
-| Target | Limit | Measured in run 16 (release 1.1 layout) | Source |
+| Target | Limit | Measured in run 17 (release 1.1 layout) | Source |
 |---|---|---|---|
 | Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +35.9 ps worst, TNS 0 (estimate) | sign-off `slack` |
 | Hold at SS, TT and FF, extracted | slack >= 0 | +10.4 ps worst, on a window bank's write data at FF (estimate) | sign-off `slack` |
