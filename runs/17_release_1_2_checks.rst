@@ -66,15 +66,26 @@ recorded and release runs will judge::
     PASS  constrained  19 of 19 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  routing      6 of 6 items passed     0 opens, 0 shorts, 0 violations, 2449 s
+    PASS  goals        3 of 3 items passed     (with lock, bench and placement)
 
 With the 21 checks that run 16 passed, every check of the 1.2
-configuration has now passed on this layout except ``goals`` and
-``record``, which need a whole run. The worst ``hclk`` port register at
+configuration has now passed on this layout except ``record``, which only a
+recorded whole run writes. The worst ``hclk`` port register at
 func SS is now the moved payload flop ``spare_x05y00_dff_0`` (50 port
 registers against 49), 2.3 ps from the mean, against 2.6 ps on 1.1.
 
 The routing check took 41 minutes alone against 158 minutes inside the
-whole command, where it shares one process with the other checks.
+whole command. The tool-run log times of run 17 show why: the command lets
+runs on the routed database go side by side only while its estimate of
+their memory fits 80% of the machine's, and that estimate grows with the
+database, 366 MB here, most of it the 1.13 million tap, fill and decap
+cells. After the first 53 minutes the two constraint audits at SS (71 and
+79 minutes) held that room, so the IR runs started only when the first
+audit ended, at 121 minutes, and the routing check's ten tile runs (about
+two minutes each) one after the other from 135 minutes on. On this machine
+the order of the command's own runs, not the cores, sets its time; a
+database with fewer, wider fill cells would shorten it, which only an
+all-layer revision can change.
 
 4 New paths on the sign-off's parasitics
 ========================================

@@ -56,9 +56,9 @@ before it was stopped. Run 17
 target on a clean clone of 7cac443 beside the locked limits, ended
 `SIGNOFF PASS becrux_psc: 29 passed` with `lock` passed and was ended when
 its 1.2 configuration started; the six 1.2 checks that run 16 left open
-(ir, clocks, sdc, constrained, exceptions, routing) then passed on their
-own on the same 1.2 layout, so only `goals` and `record` of 1.2 have not
-passed in a run. Runs with `--only` are no sign-off: 1.2 is not signed off,
+(ir, clocks, sdc, constrained, exceptions, routing) and `goals` then passed
+on their own on the same 1.2 layout, so only `record` of 1.2 has not passed
+in a run. Runs with `--only` are no sign-off: 1.2 is not signed off,
 and no release commit is declared; the recorded and the release run of 1.2
 are the next work.
 
@@ -89,7 +89,10 @@ Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
 82.4 in run 13, 136.6 in run 16 and 158.3 in run 17 once the layout was
 built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
 the time; the routing check alone is the longest, 136 to 158 minutes inside
-a whole run). From an empty build folder `make signoff` adds about 25
+a whole run, because the command runs its tool runs on the routed database
+one or two at a time by its own memory estimate, which grows with the
+database's 1.13 million tap, fill and decap cells; see
+[runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)). From an empty build folder `make signoff` adds about 25
 minutes of synthesis, layout and views before the first command; the 1.2
 change, its views and its report-free own checks are built beside that
 command, and its new-path timing (about 10 minutes) follows its own
