@@ -209,7 +209,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every stage from synthesis to GDS of release 1.1, the metal-only change of release 1.2 (`eco/credit_wait.eco`) on that layout, the hand-off views of both (which sign-off's `rebuilt` check compares with `views/1.1` and `views/1.2`), the sign-off command on `signoff/becrux_psc.toml` and then on `signoff/becrux_psc_eco_credit_wait.toml`, one after the other, and the own checks of each: for 1.1 the bank note, the checks of the hand-off views, the pictures and the tables of the integration notes; for 1.2 its views, configuration, picture, seeded faults, record, Vt mix, scan shift and four-state reset. The time of each check and of the whole target go to `build/signoff/check_times.rst` and `check_times_eco.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
+| `make signoff` | Every stage from synthesis to GDS of release 1.1, the metal-only change of release 1.2 (`eco/credit_wait.eco`) on that layout, the hand-off views of both (which sign-off's `rebuilt` check compares with `views/1.1` and `views/1.2`), the sign-off command on `signoff/becrux_psc.toml` and then on `signoff/becrux_psc_eco_credit_wait.toml`, one after the other, and the own checks of each: for 1.1 the bank note, the checks of the hand-off views, the pictures and the tables of the integration notes; for 1.2 its views, configuration, picture, seeded faults, Vt mix, scan shift and four-state reset (built and run beside the first command, logged in `build/signoff/eco_early.log`) and its record (after its own command, on that command's parasitics). The time of each check and of the whole target go to `build/signoff/check_times.rst` and `check_times_eco.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (the two cannot be combined), and `RUN_LABEL` names the run in the generated documents. |
 | `make layout` | Synthesis to GDS, the layout picture and the hand-off views (about 6 minutes) |
 | `make views` | Abstract LEF, Liberty models at SS and FF, SDC of each mode, port stub, netlist, SPEF and GDS in `build/views`, with their checks. Each view but the netlist, SPEF and GDS opens with a comment naming the release, which is set once by `RELEASE` in `scripts/views.mk` (now 1.1) |
 | `make views-commit` | `make views`, then a copy of the LEF, both Liberty models, both SDC files and the port stub into the committed folder `views/1.1`, which sign-off's `rebuilt` check holds equal to `build/views`. It is run on the release layout |
