@@ -67,12 +67,21 @@ recorded and release runs will judge::
     PASS  exceptions   3 of 3 items passed
     PASS  routing      6 of 6 items passed     0 opens, 0 shorts, 0 violations, 2449 s
     PASS  goals        3 of 3 items passed     (with lock, bench and placement)
+    PASS  slack        36 of 36 items passed   setup func SS +35.6 ps, shift SS +236.9 ps, hold FF +10.4 ps
+    PASS  power        4 of 4 items passed     219.1 mW (estimate)
 
 With the 21 checks that run 16 passed, every check of the 1.2
 configuration has now passed on this layout except ``record``, which only a
 recorded whole run writes. The worst ``hclk`` port register at
 func SS is now the moved payload flop ``spare_x05y00_dff_0`` (50 port
 registers against 49), 2.3 ps from the mean, against 2.6 ps on 1.1.
+``slack`` and ``power`` were run once more to keep their figures, which
+run 16 had passed without keeping: setup at SS is 0.3 ps lower in func
+(+35.6 against +35.9 ps) and 6.6 ps lower in shift (+236.9 against +243.5
+ps) than on 1.1, hold at FF is +10.4 ps as on 1.1, no endpoint is negative
+in any mode or corner (TNS 0), and the workload power is 219.1 mW as on
+1.1. Timing, power and IR rest on the abstract SRAM views and are
+estimates.
 
 The routing check took 41 minutes alone against 158 minutes inside the
 whole command. The tool-run log times of run 17 show why: the command lets

@@ -58,7 +58,9 @@ target on a clean clone of 7cac443 beside the locked limits, ended
 its 1.2 configuration started; the six 1.2 checks that run 16 left open
 (ir, clocks, sdc, constrained, exceptions, routing) and `goals` then passed
 on their own on the same 1.2 layout, so only `record` of 1.2 has not passed
-in a run. Runs with `--only` are no sign-off: 1.2 is not signed off,
+in a run (1.2 there: setup +35.6 ps func and +236.9 ps shift at SS, hold
++10.4 ps at FF, TNS 0, 219.1 mW, IR drop 2.59% VSS and 1.79% VDD, all
+estimates). Runs with `--only` are no sign-off: 1.2 is not signed off,
 and no release commit is declared; the recorded and the release run of 1.2
 are the next work.
 
