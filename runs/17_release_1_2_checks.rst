@@ -88,11 +88,10 @@ whole command. The tool-run log times of run 17 show why: the command lets
 runs on the routed database go side by side only while its estimate of
 their memory fits 80% of the machine's, and that estimate grows with the
 database, 366 MB here, most of it the 1.13 million tap, fill and decap
-cells. After the first 53 minutes the two constraint audits at SS (71 and
-79 minutes) held that room, so the IR runs started only when the first
-audit ended, at 121 minutes, and the routing check's ten tile runs (about
-two minutes each) one after the other from 135 minutes on. On this machine
-the order of the command's own runs, not the cores, sets its time; a
+cells. After the first 53 minutes only the two constraint audits at SS (71 and
+79 minutes) ran, and the IR runs started only when the first audit ended, at 121 minutes, and the routing check's ten tile runs (about
+two minutes each) one after the other from 135 minutes on. The cores were mostly idle then, so on this machine the command's own
+scheduling, not the cores, appears to set its time; a
 database with fewer, wider fill cells would shorten it, which only an
 all-layer revision can change.
 

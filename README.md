@@ -91,16 +91,19 @@ Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
 82.4 in run 13, 136.6 in run 16 and 158.3 in run 17 once the layout was
 built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
 the time; the routing check alone is the longest, 136 to 158 minutes inside
-a whole run, because the command runs its tool runs on the routed database
-one or two at a time by its own memory estimate, which grows with the
-database's 1.13 million tap, fill and decap cells; see
+a whole run against 41 minutes alone: run 17's tool-run log times show its
+runs on the routed database waiting for one another, under the command's
+own memory estimate, which grows with the database's 1.13 million tap,
+fill and decap cells; see
 [runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)). From an empty build folder `make signoff` adds about 25
-minutes of synthesis, layout and views before the first command; the 1.2
-change, its views and its report-free own checks are built beside that
-command, and its new-path timing (about 10 minutes) follows its own
-command. In run 17 the first configuration's command ended 184.5 minutes
+minutes of synthesis, layout and views before the first command; from
+commit 0a1df76 the 1.2 change, its views and its report-free own checks are
+built beside that command, and its new-path timing (about 10 minutes)
+follows its own command (this order has run only with the two commands
+stood in by a placeholder, runs/17). In run 17 the first configuration's command ended 184.5 minutes
 after the start; the whole target, with the second configuration, has not
-yet been measured and is expected near five and a half hours. A single
+yet been measured; from the times of runs 16 and 17 it is estimated at
+five to five and a half hours. A single
 command peaked at 28.5 GB of memory, so the two run one after the other.
 Times vary between machines of this kind; each run writes its own to
 `build/signoff/check_times.rst` and `check_times_eco.rst`.
