@@ -52,17 +52,20 @@ its patch `eco/credit_wait.patch` (RTL, testbench and model), its views in
 the 1.1 layout bit for bit (final DEF and GDS), ended `SIGNOFF PASS
 becrux_psc: 28 passed` on it and passed 21 checks of the 1.2 configuration
 before it was stopped. Run 17
-([runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)), the same
-target on a clean clone of 7cac443 beside the locked limits, ended
-`SIGNOFF PASS becrux_psc: 29 passed` with `lock` passed and was ended when
-its 1.2 configuration started; the six 1.2 checks that run 16 left open
-(ir, clocks, sdc, constrained, exceptions, routing) and `goals` then passed
-on their own on the same 1.2 layout, so only `record` of 1.2 has not passed
-in a run (1.2 there: setup +35.6 ps func and +236.9 ps shift at SS, hold
-+10.4 ps at FF, TNS 0, 219.1 mW, IR drop 2.59% VSS and 1.79% VDD, all
-estimates). Runs with `--only` are no sign-off: 1.2 is not signed off,
-and no release commit is declared; the recorded and the release run of 1.2
-are the next work.
+([runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)) signed
+off the 1.1 layout beside the locked limits and ran the 1.2 checks that run
+16 left open on their own. Run 18
+([runs/18_release_1_2_record.rst](runs/18_release_1_2_record.rst)),
+`make signoff SIGNOFF_FLAGS=--record RUN_LABEL=18` on a clean clone of
+b80225f beside the locked limits, is the first whole run of both
+configurations: it ended `SIGNOFF PASS becrux_psc: 29 passed` and
+`SIGNOFF PASS becrux_psc_eco-credit_wait: 30 passed` (frozen, equiv, rtl,
+crossings, electrical and rebuilt among them), every own check of both
+passed, and it wrote the 1.2 rows of `runs/signoff.csv`. 1.2 there: setup
++35.6 ps func and +236.9 ps shift at SS, hold +10.4 ps at FF, TNS 0, new
+paths +244.9 ps setup and +32.4 ps hold at worst, 219.1 mW, IR drop 2.59%
+VSS and 1.79% VDD (all estimates). The release run (`--release` on the
+release commit) is still to be made, so no 1.2 release commit is declared.
 
 **Release 1.1** is commit fe85766, an all-layer revision of 1.0
 with the same function at the same frozen outline. It carries 78 islands of
@@ -77,7 +80,7 @@ and the trial metal-only change in [runs/14_eco_trial.rst](runs/14_eco_trial.rst
 No sign-off item is open, so there is no `signoff/pending` file. Timing,
 power and IR figures rest on the abstract SRAM models (typical-only
 Liberty, 5 mW per macro) and are estimates. The table gives each target
-against the figure of run 17 (equal to runs 13 and 16).
+against the figure of run 18 (equal to runs 13, 16 and 17).
 
 **Release 1.0.1** is commit 753d1d1, release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
@@ -88,7 +91,7 @@ PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
 [runs/11_release_1_0.rst](runs/11_release_1_0.rst)).
 
 Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
-82.4 in run 13, 136.6 in run 16 and 158.3 in run 17 once the layout was
+82.4 in run 13, 136.6 in run 16, 158.3 in run 17 and 165.8 in run 18 once the layout was
 built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
 the time; the routing check alone is the longest, 136 to 158 minutes inside
 a whole run against 41 minutes alone: run 17's tool-run log times show its
@@ -98,17 +101,17 @@ fill and decap cells; see
 [runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)). From an empty build folder `make signoff` adds about 25
 minutes of synthesis, layout and views before the first command; from
 commit 0a1df76 the 1.2 change, its views and its report-free own checks are
-built beside that command, and its new-path timing (about 10 minutes)
-follows its own command (this order has run only with the two commands
-stood in by a placeholder, runs/17). In run 17 the first configuration's command ended 184.5 minutes
-after the start; the whole target, with the second configuration, has not
-yet been measured; from the times of runs 16 and 17 it is estimated at
-five to five and a half hours. A single
+built beside that command, and its new-path timing (under a minute in run 18)
+follows its own command. Run 18, the first whole run of this order: the
+first command ended 190.1 minutes after the start, the 1.2 command took
+167.0 minutes, and the whole target 361.4 minutes (6.0 hours), with used
+memory at 26.7 GB at most (runs/18_check_times.rst and
+runs/18_check_times_eco.rst). A single
 command peaked at 28.5 GB of memory, so the two run one after the other.
 Times vary between machines of this kind; each run writes its own to
 `build/signoff/check_times.rst` and `check_times_eco.rst`.
 
-| Target | Limit | Measured in run 17 (release 1.1 layout) | Source |
+| Target | Limit | Measured in run 18 (release 1.1 layout) | Source |
 |---|---|---|---|
 | Core clock, setup, every mode and corner, extracted | 909 ps, slack >= 0 | +35.9 ps worst, TNS 0 (estimate) | sign-off `slack` |
 | Hold at SS, TT and FF, extracted | slack >= 0 | +10.4 ps worst, on a window bank's write data at FF (estimate) | sign-off `slack` |
@@ -179,6 +182,11 @@ Open items and known weaknesses:
   gated clock. The testbench does not drive a STEP held behind a gather still
   entering the window or a running restore, and the reference model works
   per descriptor, so it cannot express those holds.
+- The 1.2 change's source copy takes in every committed file, so a
+  `--record` run, which writes `runs/signoff.csv`, makes `eco-record`
+  rebuild the copy and the change's layout stage after the sign-off (two
+  minutes in run 18; the rebuilt DEF equalled the signed-off one bit for
+  bit). A `--release` run writes no record.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
   by a model of its cause.
