@@ -18,8 +18,11 @@ report-free own checks built beside the first command, and the new-path
 timing after the second.
 
 The 1.1 layout was rebuilt bit for bit (final DEF sha256 10e26635...,
-GDS sha256 68c688cb...), and the 1.2 change gave the DEF and GDS of runs
-16 and 17 (sha256 23ef5ab3... and a9a7d90f...).
+GDS sha256 68c688cb...). The 1.2 change gave the GDS of runs 16 and 17
+(sha256 a9a7d90f..., written before the sign-off and not written again).
+Its final DEF was not summed before the stage ran a second time after the
+sign-off (section 5); the DEF of that second run is 23ef5ab3..., that of
+runs 16 and 17.
 
 2 Main configuration (release 1.1 layout)
 =========================================
@@ -34,23 +37,48 @@ GDS sha256 68c688cb...), and the 1.2 change gave the DEF and GDS of runs
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS becrux_psc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every figure equals runs 13, 16 and 17, and ``runs/signoff.csv`` kept the
-same 19 values. Every own check passed.
+The 19 recorded figures of ``becrux_psc`` in ``runs/signoff.csv`` came out
+unchanged (those of runs 13, 16 and 17), and slack, IR drop, port skew and
+power read as in run 17. Every own check passed.
 
 3 The 1.2 configuration
 =======================
 
 ::
 
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 10 s
+    PASS  size         2 of 2 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 139 s
+    PASS  bench        15 of 15 items passed, 209 s
+    PASS  design       14 of 14 items passed, 213 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 431 s
+    PASS  coverage     3 of 3 items passed, 579 s
+    PASS  mutants      2 of 2 items passed, 653 s
+    PASS  equiv        6 of 6 items passed, 654 s
+    PASS  crossings    12 of 12 items passed, 797 s
     PASS  frozen       9 of 9 items passed, 1148 s
     PASS  gatesim      22 of 22 items passed, 1366 s
     PASS  rtl          6 of 6 items passed, 1626 s
     PASS  drc          3 of 3 items passed, 2430 s
+    PASS  electrical   13 of 13 items passed, 3075 s
+    PASS  parasitics   3 of 3 items passed, 3078 s
     PASS  slack        36 of 36 items passed, 3100 s
+    PASS  corners      11 of 11 items passed, 3105 s
+    PASS  power        4 of 4 items passed, 3180 s
     PASS  lvs          7 of 7 items passed, 3259 s
+    PASS  grid         7 of 7 items passed, 3413 s
+    PASS  exceptions   3 of 3 items passed, 7828 s
     PASS  clocks       16 of 16 items passed, 7831 s
+    PASS  constrained  19 of 19 items passed, 7832 s
+    PASS  sdc          23 of 23 items passed, 7835 s
+    PASS  macros       11 of 11 items passed, 7836 s
     PASS  ir           2 of 2 items passed, 8622 s
     PASS  routing      6 of 6 items passed, 9964 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS becrux_psc_eco-credit_wait: 30 passed; not applicable: antenna, levels, faults, record
 
@@ -59,8 +87,9 @@ the rows ``becrux_psc_eco-credit_wait`` of ``runs/signoff.csv``. The
 figures (timing, power and IR are estimates, as they rest on the abstract
 SRAM views):
 
-- ``frozen``: 0 changes in each of its 9 items (cells added, removed, moved
-  or resized, base layers, pins, outline, supply layers from V7 up).
+- ``frozen``: 0 changes in each of its 9 items: base layers (the same
+  cells in the same places, fill included, so none added, removed, moved
+  or resized), pins, outline, and the layers V7, M8, V8, M9, V9 and Pad.
 - Setup at SS: +35.6 ps in func, +236.9 ps in shift; hold at FF +10.4 ps in
   both modes; no negative endpoint in any mode or corner (TNS 0).
 - Port skew at func SS: ``clk`` 24.4 ps, ``hclk`` 2.3 ps (50 port
@@ -92,10 +121,12 @@ empty build folder. In both commands the routing check ends last (165 and
 166 minutes); the runs on the routed database wait for one another under
 the command's own memory estimate (runs/17, section 3).
 
-Used memory, sampled every 30 seconds, peaked at 26.7 GB, in the first
-configuration's first 40 minutes with the 1.2 build and its early checks
-beside it; it stayed between 16 and 22 GB for the rest of both commands.
-The two commands still run one after the other: each one's own process
+Used memory, sampled every 30 seconds, peaked at 28.6 GB in the 1.2
+command's first 35 minutes, and at 26.7 GB in the first command's first 40
+minutes with the 1.2 build and its early checks beside it. Each command's
+IR and routing runs on the routed database reached 24.5 to 26.5 GB
+(one tool session of 8 to 12 GB); the constraint audits in between ran at
+16 to 22 GB. The two commands still run one after the other: each one's own process
 held 11 to 15 GB, and with their early tool runs two side by side would
 come near the machine's 47 GB.
 
@@ -105,8 +136,11 @@ come near the machine's 47 GB.
 After the 1.2 command, ``eco-record`` rebuilt the 1.2 change's source copy
 and its layout stage once more (``changed: eco sources``, two minutes),
 because the command's ``--record`` had written ``runs/signoff.csv``, which
-lies in the copied sources. The rebuilt final DEF is the signed-off one bit
-for bit (sha256 23ef5ab3...), so the new-path figures hold for it. A
+lies in the copied sources. The rebuilt final DEF has the sum of runs 16
+and 17 (sha256 23ef5ab3...), and the GDS that the sign-off read, streamed
+from the first build's DEF, equals those runs' GDS, so both builds gave the
+same layout and the new-path figures, timed on the rebuilt database with
+the sign-off's parasitics, hold for the signed-off one. A
 ``--release`` run writes no record, so the release run will not repeat
 this; the copy still takes in files that the sign-off writes.
 

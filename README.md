@@ -105,9 +105,11 @@ built beside that command, and its new-path timing (under a minute in run 18)
 follows its own command. Run 18, the first whole run of this order: the
 first command ended 190.1 minutes after the start, the 1.2 command took
 167.0 minutes, and the whole target 361.4 minutes (6.0 hours), with used
-memory at 26.7 GB at most (runs/18_check_times.rst and
-runs/18_check_times_eco.rst). A single
-command peaked at 28.5 GB of memory, so the two run one after the other.
+memory at 28.6 GB at most, in the 1.2 command (times per check in
+runs/18_check_times.rst and runs/18_check_times_eco.rst, memory in
+runs/18_release_1_2_record.rst). Each command's own process held 11 to
+15 GB, so two side by side would come near the machine's 47 GB, and the
+two run one after the other.
 Times vary between machines of this kind; each run writes its own to
 `build/signoff/check_times.rst` and `check_times_eco.rst`.
 
@@ -185,8 +187,8 @@ Open items and known weaknesses:
 - The 1.2 change's source copy takes in every committed file, so a
   `--record` run, which writes `runs/signoff.csv`, makes `eco-record`
   rebuild the copy and the change's layout stage after the sign-off (two
-  minutes in run 18; the rebuilt DEF equalled the signed-off one bit for
-  bit). A `--release` run writes no record.
+  minutes in run 18; the rebuilt DEF has the sum of runs 16 and 17, and
+  the signed-off GDS equals theirs). A `--release` run writes no record.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
   by a model of its cause.
