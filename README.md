@@ -93,7 +93,7 @@ PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
 Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
 82.4 in run 13, 136.6 in run 16, 158.3 in run 17 and 165.8 in run 18 once the layout was
 built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
-the time; the routing check alone is the longest, 136 to 158 minutes inside
+the time; the routing check alone is the longest, 136 to 166 minutes inside
 a whole run against 41 minutes alone: run 17's tool-run log times show its
 runs on the routed database waiting for one another, under the command's
 own memory estimate, which grows with the database's 1.13 million tap,
