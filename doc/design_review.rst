@@ -301,7 +301,7 @@ gave the findings below. The revision was planned from them.
        ``electrical`` wants one at every port that switches.
      - Medium
      - A spare buffer is the port buffer of bit 6, as bits 0 to 5 have one.
-     - Sign-off ``electrical`` of 1.2
+     - Sign-off ``electrical`` of 1.2 (runs 16 and 18)
    * - DR-36
      - The stage read the constraints before its edits, so a flop moved onto
        ``hclk`` would still be timed as a ``clk`` register by the crossing
@@ -313,7 +313,7 @@ gave the findings below. The revision was planned from them.
      - ``clock_pins.rpt`` of the change on the layout of run 16 (the moved flop
        timed in group ``hclk``), sign-off ``slack`` of 1.2 in run 16, and
        ``new_paths.rpt`` on the sign-off's parasitics of the same layout
-       (run 17's record)
+       (run 17's record; in ``make signoff`` after the 1.2 command, run 18)
 
 3 Checked and found sound
 =========================
