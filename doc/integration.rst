@@ -24,7 +24,7 @@ a327746).
 
 .. generated tables begin: scripts/integration_figures.py source
 
-The generated tables come from the final database of run 18 (commit b80225f),
+The generated tables come from the final database of run 19 (commit 1770fb6),
 read by ``flow/integration_report.tcl`` once at SS and once at FF with the
 extracted wires of ``final.spef`` and propagated clocks. The final DEF beside
 it (``build/layout/final.def``) has sha256 ``10e26635e4f331a9``.
@@ -41,7 +41,7 @@ outline is given in the table.
 
 .. generated tables begin: scripts/integration_figures.py outline
 
-.. table:: Outline, run 18, commit b80225f
+.. table:: Outline, run 19, commit 1770fb6
 
    ======= =============== ================ ================= ==========
    Outline Lower left (um) Upper right (um) Size (um)         Area (um2)
@@ -89,7 +89,7 @@ pin on its track. The following table gives the pins of each edge and layer.
 
 .. generated tables begin: scripts/integration_figures.py edges
 
-.. table:: Pins by edge and layer, run 18, commit b80225f
+.. table:: Pins by edge and layer, run 19, commit 1770fb6
 
    ===== ===== ===== ========== ========= ================ ==================
    Edge  Layer Pins  First (um) Last (um) Least pitch (um) Shape, x by y (um)
@@ -113,7 +113,7 @@ and M7 pins alternate. The position of every port is given below.
 
 .. generated tables begin: scripts/integration_figures.py ports
 
-.. table:: Port positions along each edge, run 18, commit b80225f
+.. table:: Port positions along each edge, run 19, commit 1770fb6
 
    ================= ===== ===== ==== ========= =======
    Port              Edge  Layer Pins From (um) To (um)
@@ -270,7 +270,7 @@ derate of the constraints, and early arrivals the 5% early derate.
 
 .. generated tables begin: scripts/integration_figures.py clocks
 
-.. table:: Clock insertion delay in ps, run 18, commit b80225f
+.. table:: Clock insertion delay in ps, run 19, commit 1770fb6
 
    ========================= ====== ====================== ====== ======== ========= ======== ==========
    Clock                     Corner Entry pin              Sinks  Late min Late mean Late max Early mean
@@ -300,7 +300,7 @@ of a port register's late arrival from their late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
-.. table:: Clock arrival at the port registers in ps, run 18, commit b80225f
+.. table:: Clock arrival at the port registers in ps, run 19, commit 1770fb6
 
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
    Clock    Corner Registers Late min Late mean Late max Skew Budget mean Reference, late Reference, early
@@ -328,7 +328,7 @@ the part that the 5% early and late derates of the constraints add.
 
 .. generated tables begin: scripts/integration_figures.py arrival-gap
 
-.. table:: From the budget mean to the late mean of the port registers in ps, run 18, commit b80225f
+.. table:: From the budget mean to the late mean of the port registers in ps, run 19, commit 1770fb6
 
    ======== ====== =========== ========= ============== ================== ======= =========
    Clock    Corner Budget mean SRAM pins Port registers Capacitance ranges Derates Late mean
@@ -356,7 +356,7 @@ pin.
 
 .. generated tables begin: scripts/integration_figures.py references
 
-.. table:: Reference pins of the port budgets, run 18, commit b80225f
+.. table:: Reference pins of the port budgets, run 19, commit 1770fb6
 
    ======== ====== =======================================================
    Clock    Corner Reference pin
@@ -474,7 +474,7 @@ the AHB ports. The chains are given below.
 
 .. generated tables begin: scripts/integration_figures.py scan
 
-.. table:: Scan chains, run 18, commit b80225f
+.. table:: Scan chains, run 19, commit 1770fb6
 
    ===== ======== ===== ======= ================== ================ =======
    Chain Clock    Flops Inverts ``scan_in`` x (um) Ends at          x (um)

@@ -31,6 +31,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 16  0109769   PASS, partial +35.9    0         +10.4  7 edges  0    14,838 um2    16_release_1_2_record.rst
 17  7cac443   PASS, partial +35.9    0         +10.4  7 edges  0    14,838 um2    17_release_1_2_checks.rst
 18  b80225f   SIGNOFF PASS  +35.6    0         +10.4  7 edges  0    14,838 um2    18_release_1_2_record.rst
+19  1770fb6   release PASS  +35.6    0         +10.4  7 edges  0    14,838 um2    19_release_1_2.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -52,3 +53,5 @@ limits (lock passed) and was ended when its 1.2 configuration started; the
 1.2 checks that run 16 left open were run on their own on the same layout.
 Run 18 is the recorded run of both configurations; its figures are those of
 the 1.2 configuration (1.1: +35.9 ps setup, the rest equal).
+Run 19 is the release run of both configurations on the release commit of
+1.2; its figures, those of the 1.2 configuration, equal run 18's.
