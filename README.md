@@ -29,43 +29,49 @@ cyan, M7 green). The integration notes are [doc/integration.rst](doc/integration
 
 Each release is named by its full commit in `doc/releases.csv`, which the
 ECO stage reads, and in the table below. The repository holds no tags. The
-final DEF sums of 1.0 and 1.0.1 were recorded to 16 digits only.
+final DEF sums of 1.0 and 1.0.1 were recorded to 16 digits only. The final
+DEF sum of 1.2 is that of the change's build after its sign-off in run 19,
+equal to that of runs 16 to 18; the GDS that its sign-off read has sha256
+a9a7d90f310aae8e1cd2ace430f4720ec930b28f0e0f81104f8012087510516c.
 
 | Release | Commit | Kind | Base | Version field | Sign-off run | Final DEF sha256 |
 |---|---|---|---|---|---|---|
 | 1.0 | a8bc149bb0fba4586da00da4d29a1543dcf29d7a | all-layer | - | 0x01 | 11 | 569d359763531480 |
 | 1.0.1 | 753d1d166e78ace1d2de94459038804992e7d4f4 | same layout | 1.0 | 0x01 | 12 | 569d359763531480 |
 | 1.1 | fe857662a4786fae4217bc3970643001ea9c08ab | all-layer | 1.0 | 0x02 | 15 | 10e26635e4f331a9d1e1d1313929ada971ef718ff530df724206a6cd2bf017eb |
+| 1.2 | 1770fb6e1bc29d219c003cb5389bb0c40f788780 | metal-only | 1.1 | 0x03 | 19 | 23ef5ab3f21dce650f052aa487a080be13d4203b9c5027936c704d102093aecf |
 
 ## Status
 
-**Release 1.2** is in progress: a metal-only revision of 1.1 that adds the
-flag CREDIT_WAIT (ERROR bit 6, interface specification section 4.3) from 14
-spare cells and reads 0x03 in the version field (specification, section
-8.6). It is built by `make signoff` from this repository: the 1.1 layout
-from the head's own RTL and scripts, then `eco/credit_wait.eco` on it, with
-its patch `eco/credit_wait.patch` (RTL, testbench and model), its views in
-`views/1.2` and its sign-off configuration
-`signoff/becrux_psc_eco_credit_wait.toml`, which is the verdict of 1.2. Run
-16 ([runs/16_release_1_2_record.rst](runs/16_release_1_2_record.rst)),
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0109769, rebuilt
-the 1.1 layout bit for bit (final DEF and GDS), ended `SIGNOFF PASS
-becrux_psc: 28 passed` on it and passed 21 checks of the 1.2 configuration
-before it was stopped. Run 17
-([runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)) signed
-off the 1.1 layout beside the locked limits and ran the 1.2 checks that run
-16 left open on their own. Run 18
+**Release 1.2** is commit 1770fb6
+(1770fb6e1bc29d219c003cb5389bb0c40f788780), a metal-only revision of 1.1
+that adds the flag CREDIT_WAIT (ERROR bit 6, interface specification
+section 4.3) from 14 spare cells and reads 0x03 in the version field
+(specification, section 8.6). It is built by `make signoff` from this
+repository: the 1.1 layout from the head's own RTL and scripts, then
+`eco/credit_wait.eco` on it, with its patch `eco/credit_wait.patch` (RTL,
+testbench and model), its views in `views/1.2` and its sign-off
+configuration `signoff/becrux_psc_eco_credit_wait.toml`, which is the
+verdict of 1.2. Run 19
+([runs/19_release_1_2.rst](runs/19_release_1_2.rst)), `make signoff
+SIGNOFF_FLAGS=--release RUN_LABEL=19` on a clean clone of 1770fb6 with an
+empty build folder, beside the locked limits, rebuilt the 1.1 layout bit
+for bit (final DEF and GDS), ended `SIGNOFF PASS becrux_psc: 30 passed`
+and `SIGNOFF PASS becrux_psc_eco-credit_wait: 31 passed` (frozen, equiv,
+rtl, crossings, electrical, rebuilt and record among them), and every own
+check of both passed. 1.2 there: setup +35.6 ps func and +236.9 ps shift at
+SS, hold +10.4 ps at FF, TNS 0, new paths +244.9 ps setup and +32.4 ps hold
+at worst, 14 spares used and 1,312 left, 0 cells added, removed, moved or
+resized, 219.1 mW, IR drop 2.59% VSS and 1.79% VDD (timing, power and IR
+are estimates). Run 18
 ([runs/18_release_1_2_record.rst](runs/18_release_1_2_record.rst)),
-`make signoff SIGNOFF_FLAGS=--record RUN_LABEL=18` on a clean clone of
-b80225f beside the locked limits, is the first whole run of both
-configurations: it ended `SIGNOFF PASS becrux_psc: 29 passed` and
-`SIGNOFF PASS becrux_psc_eco-credit_wait: 30 passed` (frozen, equiv, rtl,
-crossings, electrical and rebuilt among them), every own check of both
-passed, and it wrote the 1.2 rows of `runs/signoff.csv`. 1.2 there: setup
-+35.6 ps func and +236.9 ps shift at SS, hold +10.4 ps at FF, TNS 0, new
-paths +244.9 ps setup and +32.4 ps hold at worst, 219.1 mW, IR drop 2.59%
-VSS and 1.79% VDD (all estimates). The release run (`--release` on the
-release commit) is still to be made, so no 1.2 release commit is declared.
+`make signoff SIGNOFF_FLAGS=--record` on b80225f, wrote the 1.2 rows of
+`runs/signoff.csv` with the same figures; runs 16
+([runs/16_release_1_2_record.rst](runs/16_release_1_2_record.rst)) and 17
+([runs/17_release_1_2_checks.rst](runs/17_release_1_2_checks.rst)) ran
+the 1.2 checks in parts. The committed views of 1.2 are in `views/1.2`,
+held by `rebuilt` in the 1.2 configuration; those of 1.1 in `views/1.1`,
+held by the main one.
 
 **Release 1.1** is commit fe85766, an all-layer revision of 1.0
 with the same function at the same frozen outline. It carries 78 islands of
@@ -80,7 +86,7 @@ and the trial metal-only change in [runs/14_eco_trial.rst](runs/14_eco_trial.rst
 No sign-off item is open, so there is no `signoff/pending` file. Timing,
 power and IR figures rest on the abstract SRAM models (typical-only
 Liberty, 5 mW per macro) and are estimates. The table gives each target
-against the figure of run 18 (equal to runs 13, 16 and 17).
+against the figure of run 18 (equal to runs 13, 16, 17 and 19).
 
 **Release 1.0.1** is commit 753d1d1, release 1.0's design with
 a sign-off configuration that gives each tool run 160 minutes (patience 8).
@@ -91,7 +97,7 @@ PASS becrux_psc: 29 passed` on a layout bit for bit that of run 11.
 [runs/11_release_1_0.rst](runs/11_release_1_0.rst)).
 
 Run time: the sign-off command took 60 minutes in run 11, 94.8 in run 12,
-82.4 in run 13, 136.6 in run 16, 158.3 in run 17 and 165.8 in run 18 once the layout was
+82.4 in run 13, 136.6 in run 16, 158.3 in run 17, 165.8 in run 18 and 153.9 in run 19 once the layout was
 built (runs 12, 13, 16 and 17 shared the machine with other runs for part of
 the time; the routing check alone is the longest, 136 to 166 minutes inside
 a whole run against 41 minutes alone: run 17's tool-run log times show its
@@ -107,7 +113,11 @@ first command ended 190.1 minutes after the start, the 1.2 command took
 167.0 minutes, and the whole target 361.4 minutes (6.0 hours), with used
 memory at 28.6 GB at most, in the 1.2 command (times per check in
 runs/18_check_times.rst and runs/18_check_times_eco.rst, memory in
-runs/18_release_1_2_record.rst). Each command's own process held 11 to
+runs/18_release_1_2_record.rst). Run 19, the release run, in the same
+order: the first command ended 177.5 minutes after the start, the 1.2
+command took 151.2 minutes, and the whole target 332.5 minutes (5.5
+hours), with used memory at 27.6 GB at most (runs/19_check_times.rst,
+runs/19_check_times_eco.rst, runs/19_release_1_2.rst). Each command's own process held 11 to
 15 GB, so two side by side would come near the machine's 47 GB, and the
 two run one after the other.
 Times vary between machines of this kind; each run writes its own to
@@ -184,11 +194,16 @@ Open items and known weaknesses:
   gated clock. The testbench does not drive a STEP held behind a gather still
   entering the window or a running restore, and the reference model works
   per descriptor, so it cannot express those holds.
-- The 1.2 change's source copy takes in every committed file, so a
-  `--record` run, which writes `runs/signoff.csv`, makes `eco-record`
-  rebuild the copy and the change's layout stage after the sign-off (two
-  minutes in run 18; the rebuilt DEF has the sum of runs 16 and 17, and
-  the signed-off GDS equals theirs). A `--release` run writes no record.
+- The 1.2 change's source copy takes in the working tree's files under
+  version control, among them the notes that `make signoff` writes after
+  the first command (doc/bank_note.rst, doc/integration.rst,
+  doc/spare_cells.rst, which name the run) and, in a `--record` run,
+  `runs/signoff.csv`. So `eco-record` rebuilds the copy and the change's
+  layout stage after the 1.2 sign-off (two minutes in runs 18 and 19). The
+  sign-off reads the first build, made from the commit's own files; the
+  rebuilt DEF has the sum of runs 16 to 18 and the signed-off GDS equals
+  theirs. Run 18's record named `runs/signoff.csv` alone as the cause; run
+  19, a `--release` run that wrote no record, rebuilt it too.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
   by a model of its cause.
