@@ -200,9 +200,9 @@ Open items and known weaknesses:
   doc/spare_cells.rst, which name the run) and, in a `--record` run,
   `runs/signoff.csv`. So `eco-record` rebuilds the copy and the change's
   layout stage after the 1.2 sign-off (two minutes in runs 18 and 19). The
-  sign-off reads the first build, made from the commit's own files; the
-  rebuilt DEF has the sum of runs 16 to 18 and the signed-off GDS equals
-  theirs. Run 18's record named `runs/signoff.csv` alone as the cause; run
+  sign-off reads the first build, made before those notes were written
+  (its DEF was not summed); the rebuilt DEF has the sum of runs 16 to 18
+  and the signed-off GDS equals theirs. Run 18's record named `runs/signoff.csv` alone as the cause; run
   19, a `--release` run that wrote no record, rebuilt it too.
 - The router's timer reads input-path hold 6 to 7 ps above sign-off, and the
   ECO's input margin of 14 ps covers that gap as measured on two layouts, not
