@@ -74,11 +74,21 @@ module host_ahb_slave (
     // A new request is raised only once the previous acknowledge has fallen
     // and the core is out of reset. That keeps the payload stable for any
     // request the core has already seen, even across a fabric reset.
+    //
+    // The write data is held on the first edge of the data phase, and the
+    // request is raised no earlier than the third edge after it. A fabric
+    // reset whose pin fell before that first edge has then reached the
+    // slave through its synchronizer and ends the access first, so the core
+    // never performs a write with data that the master drove after hresetn
+    // fell.
     logic [3:0] pending_index;
     logic       pending_write;
+    logic [1:0] settle_count;
+    logic       settled;
     logic       raise_request;
 
-    assign raise_request = (state == CORE_ACCESS) && !bridge_request && !bridge_acknowledge && !core_in_reset;
+    assign settled = (settle_count == 2'd3);
+    assign raise_request = (state == CORE_ACCESS) && settled && !fabric_reset && !bridge_request && !bridge_acknowledge && !core_in_reset;
 
     always_ff @(posedge hclk) begin
         if (fabric_reset) begin
@@ -138,6 +148,28 @@ module host_ahb_slave (
         end
     end
 
+    always_ff @(posedge hclk) begin
+        if (fabric_reset || transfer)
+            settle_count <= 2'd0;
+        else if (state == CORE_ACCESS && !settled)
+            settle_count <= settle_count + 2'd1;
+    end
+
+    // No reset, like the payload: loaded on the first data-phase edge alone
+    logic       hold_clk;
+    logic [6:0] held_wdata;
+
+    clock_gate u_hold_gate (
+        .clk         (hclk),
+        .enable      (state == CORE_ACCESS && settle_count == 2'd0),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        held_wdata <= ahb_hwdata[6:0];
+    end
+
     // ------------------------------------------------------------------------
     // Bridge payload
     // ------------------------------------------------------------------------
@@ -157,7 +189,7 @@ module host_ahb_slave (
     always_ff @(posedge payload_clk) begin
         bridge_index <= pending_index;
         bridge_write <= pending_write;
-        bridge_wdata <= ahb_hwdata[6:0];
+        bridge_wdata <= held_wdata;
     end
 
     // ------------------------------------------------------------------------

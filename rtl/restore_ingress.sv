@@ -103,13 +103,21 @@ module restore_ingress (
             records_held_next = records_held_next - 4'd1;
     end
 
-    // The word in flight at the port is not known yet, so the next ready
-    // assumes it could be a header or the word that closes the open record.
+    // The word taken at the port on this edge is registered on the same
+    // edge and acts on the framing one cycle later. The next ready counts it
+    // as well, so that ready falls only when the staging will be full with no
+    // record open: a header taken opens a record, and a data word taken
+    // closes the open record only when it is that record's eighth.
+    logic port_take;
     logic restore_ready_next;
 
+    assign port_take = restore_valid && restore_ready;
+
     always_comb begin
-        if (restore_ready)
-            restore_ready_next = (record_open_next && word_count_next != 3'd7) || records_held_next != 4'd8;
+        if (port_take && restore_first)
+            restore_ready_next = 1'b1;
+        else if (port_take && record_open_next)
+            restore_ready_next = word_count_next != 3'd7 || records_held_next != 4'd8;
         else
             restore_ready_next = record_open_next || records_held_next != 4'd8;
     end
