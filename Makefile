@@ -321,6 +321,12 @@ model:
 bench:
 	$(BENCH_RUN)
 
+# Aligned snapshot pace over scatter latencies of 9 to 48 cycles
+.PHONY: snapshot-pace
+snapshot-pace:
+	$(BENCH_RUN) build/bench/verilator/Vbecrux_psc_tb
+	bash scripts/snapshot_pace.sh build/bench/verilator/Vbecrux_psc_tb build/bench/pace
+
 # ---------------------------------------------------------------- continuous integration
 ci:
 	bash scripts/ci.sh

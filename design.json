@@ -76,7 +76,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=credit_wait"
+      "+test=credit_wait",
+      "+test=fabric_cut",
+      "+test=restore_pause"
     ]
   },
   "spec": "doc/spec.rst",

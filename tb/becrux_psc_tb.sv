@@ -534,6 +534,7 @@ module becrux_psc_tb;
   int  records_checked = 0;
   int  gather_latency_last = 0;
   logic [255:0] snap_words [9];
+  longint snap_header_cycle [$];
   int  snap_count = 0;
   bit  snap_partial_stale = 1'b0;
   int  restore_open_words = 0;
@@ -730,6 +731,7 @@ module becrux_psc_tb;
       if ($isunknown({snap_first, snap_data}))
         fail("unknown value on a snapshot word");
       if (snap_first) begin
+        snap_header_cycle.push_back(cycle);
         if (rst_n && reset_high_edges >= 2)
           credit_headers++;
         if (snap_count != 0 && !snap_partial_stale)
@@ -1736,6 +1738,7 @@ module becrux_psc_tb;
 
   task automatic test_aligned();
     int banks;
+    int headers;
     real interval;
     int gathers_before;
     int stalls_before;
@@ -1746,11 +1749,33 @@ module becrux_psc_tb;
 
     // Every request reaches its boundary in the same round
     gather_launch.delete();
+    snap_header_cycle.delete();
     start_requests(0, valid_slots, 66);
     wait_idle(200000);
     interval = interval_over(valid_slots, 65 * valid_slots);
     note($sformatf("aligned: %0d gathers, %0d records", gather_launch.size(), count_snapshots));
     $display("FIGURE aligned_gather_interval %0.3f", interval);
+
+    // Snapshot pace, first header to last on the north port
+    headers = snap_header_cycle.size();
+    if (headers < 2) begin
+      fail($sformatf("aligned: %0d snapshot headers in the aligned round", headers));
+    end else begin
+      longint gap_min;
+      longint gap_max;
+      gap_min = snap_header_cycle[1] - snap_header_cycle[0];
+      gap_max = gap_min;
+      for (int h = 2; h < headers; h++) begin
+        if (snap_header_cycle[h] - snap_header_cycle[h - 1] < gap_min)
+          gap_min = snap_header_cycle[h] - snap_header_cycle[h - 1];
+        if (snap_header_cycle[h] - snap_header_cycle[h - 1] > gap_max)
+          gap_max = snap_header_cycle[h] - snap_header_cycle[h - 1];
+      end
+      note($sformatf("aligned: %0d snapshot headers from cycle %0d to %0d, %0d to %0d cycles apart", headers,
+                     snap_header_cycle[0], snap_header_cycle[headers - 1], gap_min, gap_max));
+      $display("FIGURE aligned_snapshot_pace %0.3f",
+               real'(snap_header_cycle[headers - 1] - snap_header_cycle[0]) / real'(headers - 1));
+    end
     check_counters();
 
     // Boundary round with the snapshot channel held, then released
@@ -1970,6 +1995,202 @@ module becrux_psc_tb;
                    restore_conflicts - conflicts_before));
     if (restore_conflicts == conflicts_before)
       fail("no restore write held a bank that a window word waited for");
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
+  // Test: restore_ready while a record is open
+  // ==========================================================================
+
+  localparam int PAUSES [4] = '{1, 2, 3, 12};
+  localparam int REFRAME_GAPS [2] = '{0, 3};
+
+  bit restore_watch = 1'b0;
+  int restore_watch_cycles = 0;
+  int restore_watch_pauses = 0;
+  int restore_watch_low = 0;
+  int pause_sent = 0;
+  int pause_held [$];
+  int full_checks = 0;
+
+  // Sampled between edges, so it is the ready of the next edge
+  always @(negedge clk) begin
+    if (restore_watch && rst_n && reset_high_edges >= 3 && restore_open_words != 0) begin
+      restore_watch_cycles++;
+      if (restore_valid !== 1'b1)
+        restore_watch_pauses++;
+      if (restore_ready !== 1'b1) begin
+        restore_watch_low++;
+        fail($sformatf("restore_ready low with a record open after its header and %0d data words (restore_valid %b)",
+                       restore_open_words - 1, restore_valid));
+      end
+    end
+  end
+
+  function automatic record_t pause_record(input int number);
+    return page_to_record(random_page(seed ^ 64'(number) ^ 64'h0D00_0000), 6'(16 + number % 32), 16'(3 * number));
+  endfunction
+
+  function automatic void queue_words(input record_t record, input int first_word, input int count);
+    restore_word_t word;
+    for (int w = first_word; w < first_word + count; w++) begin
+      word.first = w == 0;
+      word.data = record[256*w +: 256];
+      restore_queue.push_back(word);
+    end
+  endfunction
+
+  // Returns on the falling edge after the last queued word was taken
+  task automatic wait_words_taken(input string what);
+    int waited;
+    waited = 0;
+    while (restore_queue.size() != 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("restore_pause: %s never taken", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic hold_record();
+    record_t record;
+    record = pause_record(pause_sent);
+    pause_held.push_back(16 + pause_sent % 32);
+    pause_sent++;
+    queue_words(record, 0, 9);
+  endtask
+
+  task automatic expect_ready(input logic value, input string what);
+    if (restore_ready !== value)
+      fail($sformatf("restore_ready %b with %s", restore_ready, what));
+  endtask
+
+  // Eight complete records and none open
+  task automatic check_staging_full(input int hold);
+    for (int i = 0; i < hold; i++) begin
+      expect_ready(1'b0, "eight complete records held and none open");
+      cycles(1);
+    end
+    full_checks++;
+  endtask
+
+  // RESTORE and a STEP that gathers the restored page. From a full
+  // staging, restore_ready must rise once the record is released.
+  task automatic drain_oldest(input bit from_full);
+    int slot;
+    int waited;
+    slot = pause_held.pop_front();
+    send(OP_RESTORE, slot);
+    send(OP_STEP, slot);
+    if (from_full) begin
+      waited = 0;
+      while (restore_ready !== 1'b1) begin
+        cycles(1);
+        waited++;
+        if (waited > 3000) begin
+          fail("restore_ready did not rise after a RESTORE drained a full restore staging");
+          break;
+        end
+      end
+      note($sformatf("restore_pause: restore_ready up %0d cycles after the RESTORE of slot %0d was queued", waited,
+                     slot));
+    end
+    wait_idle(5000);
+  endtask
+
+  // Header and data words 1 to 7, then restore_valid low for `pause` cycles
+  // before the eighth data word
+  task automatic pause_before_last(input int pause);
+    record_t record;
+    int pauses_before;
+    int low_before;
+
+    pauses_before = restore_watch_pauses;
+    low_before = restore_watch_low;
+    record = pause_record(pause_sent);
+    pause_held.push_back(16 + pause_sent % 32);
+    pause_sent++;
+    queue_words(record, 0, 8);
+    wait_words_taken("header and data words 1 to 7");
+    cycles(pause - 1);
+    queue_words(record, 8, 1);
+    wait_words_taken("eighth data word after a pause");
+
+    note($sformatf("restore_pause: pause of %0d cycles before the eighth data word, restore_ready low in %0d cycles",
+                   restore_watch_pauses - pauses_before, restore_watch_low - low_before));
+    if (restore_watch_pauses - pauses_before != pause)
+      fail($sformatf("bench: restore_pause: %0d cycles with no word offered, %0d planned",
+                     restore_watch_pauses - pauses_before, pause));
+  endtask
+
+  // Header and data words 1 to 7, then after `gap` idle cycles a new
+  // header in place of the eighth data word. The partial record is lost.
+  task automatic reframe_eighth(input int gap);
+    int low_before;
+
+    low_before = restore_watch_low;
+    queue_words(pause_record(pause_sent), 0, 8);
+    pause_sent++;
+    if (gap > 0) begin
+      wait_words_taken("header and data words 1 to 7");
+      cycles(gap - 1);
+    end
+    hold_record();
+    wait_words_taken("record after a reframing header");
+    note($sformatf("restore_pause: reframing header after %0d idle cycles, restore_ready low in %0d cycles", gap,
+                   restore_watch_low - low_before));
+    if (!expected_flags[FLAG_RESTORE_FRAME])
+      fail("bench: restore_pause: reframing header not judged a framing error");
+  endtask
+
+  task automatic test_restore_pause();
+    int banks;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = 20;
+    restore_gap_percent = 0;
+
+    // Seven usable records, no RESTORE
+    repeat (7) hold_record();
+    wait_words_taken("seven records");
+    cycles(4);
+    restore_watch = 1'b1;
+
+    // Eighth record paused before its last word
+    for (int i = 0; i < 4; i++) begin
+      expect_ready(1'b1, "seven complete records held and none open");
+      pause_before_last(PAUSES[i]);
+      check_staging_full(24);
+      drain_oldest(1'b1);
+    end
+
+    // Eighth record cut by a new header
+    for (int i = 0; i < 2; i++) begin
+      expect_ready(1'b1, "seven complete records held and none open");
+      reframe_eighth(REFRAME_GAPS[i]);
+      check_staging_full(24);
+      check_flags();
+      clear_flags();
+      drain_oldest(1'b1);
+    end
+
+    // Every record restored and its page gathered
+    while (pause_held.size() > 0)
+      drain_oldest(1'b0);
+    wait_idle(20000);
+    restore_watch = 1'b0;
+
+    note($sformatf("restore_pause: %0d cycles with a record open, %0d of them without a word offered, restore_ready low in %0d",
+                   restore_watch_cycles, restore_watch_pauses, restore_watch_low));
+    if (restore_watch_cycles == 0 || full_checks != 6)
+      fail($sformatf("restore_pause: %0d open-record cycles and %0d full-staging checks seen", restore_watch_cycles,
+                     full_checks));
+    if (restores_run != pause_sent - 2)
+      fail($sformatf("bench: restore_pause: %0d restores run for %0d complete records", restores_run, pause_sent - 2));
     check_counters();
     check_flags();
   endtask
@@ -2772,6 +2993,251 @@ module becrux_psc_tb;
   endtask
 
   // ==========================================================================
+  // Test: core-register write cut by the fabric reset
+  // ==========================================================================
+
+  // Fall of hresetn in ps after the edge that samples the address phase.
+  // The first eleven lie inside the first data-phase cycle.
+  localparam int CUT_FIRST_CYCLE = 11;
+  localparam int CUT_POINTS = 15;
+  localparam int CUT_PS [CUT_POINTS] = '{20, 125, 250, 375, 500, 625, 750, 875, 1000, 1125, 1230,
+                                         1875, 3125, 4375, 5625};
+  localparam int CUT_REGISTERS = 4;
+  localparam logic [31:0] CUT_JUNK = 32'h5875_CC8B;
+
+  string       cut_names [CUT_REGISTERS] = '{"CONTROL", "CHUNK", "ERROR", "SLOT_SELECT"};
+  logic [31:0] cut_slot_select = 32'h15;
+  int          cut_checks = 0;
+  int          cut_done [CUT_REGISTERS];
+  int          cut_dropped [CUT_REGISTERS];
+
+  // The master is on the fabric and is reset with the block. From the fall
+  // of hresetn it drives IDLE and write data of its own choosing, which
+  // AHB-Lite allows.
+  task automatic write_cut_by_fabric_reset(input logic [11:0] addr, input logic [31:0] wdata,
+                                           input logic [31:0] junk, input int cut_ps, output bit waiting);
+    // Address phase
+    @(ahb_edge);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= addr;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+
+    // Data phase
+    @(ahb_edge);
+    if (!seen_hreadyout)
+      fail($sformatf("bench: fabric_cut: slave busy when the write to %h was offered", addr));
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= wdata;
+
+    // Pin falls, junk from the master
+    #(real'(cut_ps) / 1000.0);
+    waiting = ahb_hreadyout === 1'b0;
+    hresetn <= 1'b0;
+    ahb_hwdata <= junk;
+    ahb_haddr <= 12'($urandom);
+    ahb_hwrite <= 1'($urandom);
+
+    repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    @(negedge hclk);
+    hresetn <= 1'b1;
+  endtask
+
+  // Every writable register and the counters against the model. On a
+  // mismatch the model takes the value read, so that later trials are
+  // judged on their own.
+  task automatic cut_check_state(input string what);
+    string names [8];
+    logic [11:0] addresses [8];
+    logic [31:0] expected [8];
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    bit error;
+
+    names = '{"CONTROL", "CHUNK", "ERROR", "SLOT_SELECT", "GATHERS", "STALLS", "SNAPSHOTS", "RESTORES"};
+    addresses = '{REG_CONTROL, REG_CHUNK, REG_ERROR, REG_SLOT_SELECT, REG_GATHERS, REG_STALLS, REG_SNAPSHOTS,
+                  REG_RESTORES};
+    expected = '{{31'd0, count_enable}, 32'(chunk_log2), {26'd0, expected_flags}, cut_slot_select,
+                 32'(count_gathers), 32'(count_stalls), 32'(count_snapshots), 32'(count_restores)};
+    for (int i = 0; i < 8; i++) begin
+      mask = addresses[i] == REG_ERROR ? 32'hFFFF_FFBF : 32'hFFFF_FFFF;
+      ahb_read(addresses[i], rdata, error);
+      if (error) begin
+        fail($sformatf("fabric_cut: %s read answered ERROR after %s", names[i], what));
+        continue;
+      end
+      if ((rdata & mask) === (expected[i] & mask))
+        continue;
+      fail($sformatf("fabric_cut: %s reads %h after %s, expected %h (mask %h)", names[i], rdata, what,
+                     expected[i], mask));
+      case (i)
+        0: count_enable = rdata[0];
+        1: chunk_log2 = int'(rdata[3:0]);
+        2: expected_flags = rdata[5:0];
+        3: cut_slot_select = rdata;
+        4: count_gathers = int'(rdata);
+        5: count_stalls = int'(rdata);
+        6: count_snapshots = int'(rdata);
+        default: count_restores = int'(rdata);
+      endcase
+    end
+  endtask
+
+  // One cut write. The register must read its old value (kept) or that of
+  // the write (written), and nothing else may change.
+  task automatic cut_write(input int register, input logic [31:0] kept, input logic [31:0] wdata,
+                           input logic [31:0] written, input logic [31:0] junk, input int point);
+    logic [11:0] addresses [CUT_REGISTERS];
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    bit waiting;
+    bit error;
+    string what;
+
+    addresses = '{REG_CONTROL, REG_CHUNK, REG_ERROR, REG_SLOT_SELECT};
+    mask = register == 2 ? 32'hFFFF_FFBF : 32'hFFFF_FFFF;
+    what = $sformatf("a write of %h to %s cut by hresetn %0d ps after its address phase (before %h, junk %h)",
+                     wdata, cut_names[register], CUT_PS[point], kept, junk);
+
+    cycles(int'($urandom % 7));
+    write_cut_by_fabric_reset(addresses[register], wdata, junk, CUT_PS[point], waiting);
+    if (point < CUT_FIRST_CYCLE && !waiting)
+      fail($sformatf("fabric_cut: no wait state when hresetn fell in %s", what));
+    first_reads_after_fabric_reset();
+
+    ahb_read(addresses[register], rdata, error);
+    cut_checks++;
+    if (error) begin
+      fail($sformatf("fabric_cut: %s read answered ERROR after %s", cut_names[register], what));
+      return;
+    end
+    if ((rdata & mask) === (written & mask)) begin
+      if (written !== kept)
+        cut_done[register]++;
+    end else if ((rdata & mask) === (kept & mask)) begin
+      cut_dropped[register]++;
+    end else begin
+      fail($sformatf("fabric_cut: %s reads %h after %s", cut_names[register], rdata, what));
+      // Old value written back, so that the next junk still differs from
+      // it. The ERROR flags are set again before each ERROR trial.
+      if (register != 2) begin
+        reg_write(addresses[register], kept);
+        rdata = kept;
+      end
+    end
+
+    // Model follows the register
+    case (register)
+      0: count_enable = rdata[0];
+      1: chunk_log2 = int'(rdata[3:0]);
+      2: expected_flags = rdata[5:0];
+      default: cut_slot_select = rdata;
+    endcase
+    cut_check_state(what);
+  endtask
+
+  // SCATTER_UNEXPECTED, INACTIVE, RESTORE_FRAME and RESTORE_SLOT set
+  task automatic set_cut_flags();
+    restore_word_t word;
+    if (!expected_flags[FLAG_RESTORE_SLOT])
+      set_restore_slot_flag();
+    if (!expected_flags[FLAG_INACTIVE])
+      set_inactive_flag();
+    if (!expected_flags[FLAG_SCATTER_UNEXPECTED]) begin
+      queue_scatter(cycle + 2, 1, 3, '0, 1'b1);
+      wait_idle(2000);
+    end
+    if (!expected_flags[FLAG_RESTORE_FRAME]) begin
+      word.first = 1'b0;
+      word.data = {8{$urandom}};
+      restore_queue.push_back(word);
+      wait_idle(2000);
+    end
+  endtask
+
+  // Counters away from zero, so that a stray CLEAR shows
+  task automatic count_some_traffic();
+    send_record(page_to_record(random_page(seed ^ 64'(cycle) ^ 64'h0B00), 6'd9, 16'd5));
+    send(OP_RESTORE, 9);
+    send(OP_STEP, 9);
+    repeat (3) send(OP_STEP, 0);
+    wait_idle(20000);
+  endtask
+
+  task automatic test_fabric_cut();
+    int banks;
+    logic [31:0] kept;
+    logic [31:0] wdata;
+    logic [31:0] junk;
+
+    read_params(banks);
+    latency_min = 8;
+    latency_max = 20;
+    for (int r = 0; r < CUT_REGISTERS; r++) begin
+      cut_done[r] = 0;
+      cut_dropped[r] = 0;
+    end
+
+    start_requests(0, 8, 70);
+    count_some_traffic();
+    reg_write(REG_SLOT_SELECT, cut_slot_select);
+    set_cut_flags();
+    check_counters();
+    check_flags();
+    cut_check_state("traffic, before the first cut write");
+
+    for (int point = 0; point < CUT_POINTS; point++) begin
+      // CONTROL. Even points toggle COUNT_EN and odd points keep it, and the
+      // junk sets CLEAR and the other COUNT_EN.
+      if (count_gathers == 0) begin
+        reg_write(REG_CONTROL, 32'h1);
+        count_enable = 1'b1;
+        count_some_traffic();
+      end
+      kept = {31'd0, count_enable};
+      wdata = {31'd0, count_enable ^ !point[0]};
+      junk = {CUT_JUNK[31:2], 1'b1, !wdata[0]};
+      cut_write(0, kept, wdata, wdata, junk, point);
+
+      // CHUNK
+      kept = 32'(chunk_log2);
+      wdata = chunk_log2 == 6 ? 32'h7 : 32'h6;
+      cut_write(1, kept, wdata, wdata, CUT_JUNK, point);
+
+      // ERROR. The junk clears every flag that the write leaves set.
+      set_cut_flags();
+      kept = {26'd0, expected_flags};
+      wdata = point[0] ? 32'h20 : 32'h08;
+      junk = {CUT_JUNK[31:7], ~wdata[6:0]};
+      cut_write(2, kept, wdata, kept & ~wdata, junk, point);
+
+      // SLOT_SELECT
+      kept = cut_slot_select;
+      wdata = cut_slot_select ^ 32'h3F;
+      cut_write(3, kept, wdata, wdata, CUT_JUNK, point);
+    end
+
+    note($sformatf("fabric_cut: %0d cut writes read back, %0d fall points, %0d of them in the first data-phase cycle",
+                   cut_checks, CUT_POINTS, CUT_FIRST_CYCLE));
+    for (int r = 0; r < CUT_REGISTERS; r++)
+      note($sformatf("fabric_cut: %s written %0d times, kept %0d times", cut_names[r], cut_done[r], cut_dropped[r]));
+    if (cut_checks != CUT_POINTS * CUT_REGISTERS)
+      fail($sformatf("fabric_cut: %0d of %0d cut writes read back", cut_checks, CUT_POINTS * CUT_REGISTERS));
+
+    // Core still running
+    reg_write(REG_CONTROL, 32'h1);
+    count_enable = 1'b1;
+    set_chunk(6);
+    clear_flags();
+    start_requests(0, 8, 12);
+    wait_idle(20000);
+    check_counters();
+    check_flags();
+  endtask
+
+  // ==========================================================================
   // Test: both resets together
   // ==========================================================================
 
@@ -3144,11 +3610,13 @@ module becrux_psc_tb;
       "aligned":      test_aligned();
       "latency":      test_latency();
       "operations":   test_operations();
+      "restore_pause": test_restore_pause();
       "errors":       test_errors();
       "snapshots":    test_snapshots();
       "ahb":          test_ahb();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
+      "fabric_cut":   test_fabric_cut();
       "reset_both":   test_reset_both();
       "credit_wait":  test_credit_wait();
       default:        fail($sformatf("no test named %s", test_name));
