@@ -94,8 +94,8 @@ Statement                              Meaning
 
 The edits are made in the order given. Names are those of the database, and
 a bracket may be written without its backslash. The trial change
-``eco/version_bit2.eco`` clears bit 2 of the version field (0x04 to 0x00)
-by a tie swap.
+``eco/archive/version_bit2.eco`` clears bit 2 of the version field (0x04 to
+0x00) by a tie swap.
 
 4 Masks
 =======
@@ -107,6 +107,27 @@ statement bounds that count before the change is routed. Release 1.2 changed
 13 masks, M1 to M7 and V1 to V6 ("Metal-only change credit_wait",
 ``doc/eco_credit_wait.rst``, whose table of run 19 lists 12, since the
 record of that release did not count the M1 pads of the new V1 vias). The
-trial ``eco/version_bit2.eco`` is held to five, M1, V1, M2, V2 and M3,
-because the reader and the new tie lie in different rows and M2 runs only
-horizontally.
+trial ``eco/archive/version_bit2.eco`` is held to five, M1, V1, M2, V2 and
+M3, because the reader and the new tie lie in different rows and M2 runs
+only horizontally.
+
+5 Changes kept as records
+=========================
+
+The head's layout uses no metal-only change, so ``eco/`` holds no change
+file and ``make eco-config-check`` has nothing to check. The changes that
+earlier layouts used are kept in ``eco/archive/``, outside the build and
+CI. Each runs at the commit given below, where its files stand in ``eco/``
+and its configuration in ``signoff/``.
+
+============================ =========== ==========================================
+Change                       Commit      Use
+============================ =========== ==========================================
+``credit_wait`` and its      1770fb6     Release 1.2 on the layout of 1.1, with the
+faults                                   ten seeded faults of its patch
+``version_bit1``             1770fb6     Trial on the layout of 1.1 (run 14)
+``version_bit2``             f86b4eb     Trial on the layout of run 20 (run 22)
+============================ =========== ==========================================
+
+The refusal cases of ``make eco-refusals`` take the patch of
+``version_bit2`` from ``tests/cases/eco/``.

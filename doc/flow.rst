@@ -111,7 +111,8 @@ Folder                          Contents
 ``flow/``                       One script a layout stage
 ``scripts/``                    Floorplan check, layout picture, notes, ECO and CI steps
 ``signoff/``                    Sign-off configuration and the locked limits
-``eco/``                        Metal-only change files
+``eco/``                        Metal-only change files, none at the head
+``eco/archive/``                Changes of earlier layouts, kept as records (``doc/eco.rst``)
 ``runs/``                       Run table and records
 ``doc/``                        Specification, interface, review, integration notes, releases,
                                 ECO guide and this flow

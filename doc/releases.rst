@@ -125,7 +125,7 @@ SIGNOFF_FLAGS=--record`` on b80225f, wrote the 1.2 rows of
 (``runs/16_release_1_2_record.rst``) and 17
 (``runs/17_release_1_2_checks.rst``) ran the 1.2 checks in parts. The
 change file, patch and sign-off configuration of 1.2 are those of commit
-1770fb6. The head keeps the change record, "Metal-only change credit_wait"
+1770fb6, kept in ``eco/archive/``. The head keeps the change record, "Metal-only change credit_wait"
 (``doc/eco_credit_wait.rst``).
 
 3 Views

@@ -65,8 +65,7 @@ step "four-state reset" make --no-print-directory reset-x
 step "early sign-off on the placed design" \
     signoff_step build/ci/signoff_early --early build/layout/place_detail.def
 
-# ---------------------------------------------------------------- metal-only changes and releases
-step "sign-off configurations of the metal-only changes" make --no-print-directory eco-config-check
+# ---------------------------------------------------------------- releases
 step "release table" python3 scripts/eco_change.py releases --readme doc/releases.rst
 
 # ---------------------------------------------------------------- verdict

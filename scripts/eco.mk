@@ -31,7 +31,7 @@ eco-refusals: $(LAYOUT_DIR)/final.odb
 
 ifeq ($(ECO),)
 eco-metal:
-	@echo "eco-metal: name the change, as in make eco-metal ECO=version_bit2 (eco/version_bit2.eco)"; exit 1
+	@echo "eco-metal: name the change, as in make eco-metal ECO=NAME (eco/NAME.eco)"; exit 1
 else
 
 # ---------------------------------------------------------------- change file

@@ -4,7 +4,7 @@
 # ============================================================================
 
 base   head
-patch  eco/version_bit2.patch
+patch  tests/cases/eco/version_bit2.patch
 layers M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 
 # The stage must refuse this: only a spare flop may change clock, and the

@@ -1,0 +1,13 @@
+# Deliberate test fault, not a fix: CREDIT_WAIT ignores whether the STEP is snapshot-due
+# expect: credit_wait no false set: STEP that is not due
+--- a/rtl/issue_stage.sv
++++ b/rtl/issue_stage.sv
+@@ -202,7 +202,7 @@
+     assign error_restore_slot = restore_drop;
+ 
+     // A snapshot-due STEP that would issue in this cycle but for the credit
+-    assign credit_wait = idle & (op == OP_STEP) & lookup_entry.active & ~generator_valid & ~restore_active & due & ~credit_ok;
++    assign credit_wait = idle & (op == OP_STEP) & lookup_entry.active & ~generator_valid & ~restore_active & ~credit_ok;
+ 
+     // ------------------------------------------------------------------------
+     // Beat generator
