@@ -247,9 +247,9 @@ registers refill. Records leave in the order their steps issued.
 3.4 Restore staging
 -------------------
 
-``restore_ready`` is driven from the ingress state alone, never from the word
-being offered. It is high while a record is open, and while no record is open
-and a header entry and eight data words are free. The framing rules are listed
+``restore_ready`` comes from a flop, so it never depends on the word being
+offered in the same cycle. It is high while a record is open, and while no
+record is open and a header entry and eight data words are free. The framing rules are listed
 below.
 
 ================================================ ===========================================
@@ -288,9 +288,10 @@ Core register            Core reset asserted      ERROR (two cycles), no effect
 Core register            Core reset asserted      ERROR, and the core never performs
                          during its wait states   it. If the acknowledge was already
                                                   on its way, OKAY with the result
-Core register            Fabric reset during the  The core completes it with the
-                         wait states              payload it was raised with, or not
-                                                  at all. Never with other data
+Core register            Fabric reset during the  The core performs a write with the
+                         wait states              write data that the master drove
+                                                  for that transfer before
+                                                  ``hresetn`` fell, or not at all
 Any, first cycle after   Either reset ended       Served normally
 a reset
 ======================== ======================== ===================================
@@ -373,9 +374,7 @@ CREDIT_WAIT is cleared like bits 0 to 5. A write of 1 to bit 6 clears it,
 and a set cycle and the clear in one cycle leave it set. The core reset
 clears it, so it reads 0 after any core reset. The fabric reset does not
 clear it. A write that clears it and a fabric reset during the write's wait
-states meet as any core-register write does (section 3.5). The core clears
-the flag with the payload that the request was raised with, or does not
-perform the write.
+states meet as any core-register write does (section 3.5).
 
 The bridge carries write data bits 0 to 6 into the core, so ``ahb_hwdata[6]``
 is read. The seven payload flops are not reset. They are loaded when a

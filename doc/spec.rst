@@ -469,7 +469,17 @@ address, write data (bits 0 to 6) and direction flops are not reset. They
 are loaded only when a new request is raised, and a new request is raised
 only while the acknowledge is low. A request that the core had already captured when the
 fabric reset arrived is therefore completed with the payload it was raised
-with, never with a cleared or changing one. Sixteen ``hclk`` cycles (20 ns)
+with, never with a cleared or changing one.
+
+The master is reset by ``hresetn`` too, and may drive any write data from the
+moment the pin falls. The slave therefore holds the write data on the first
+``hclk`` edge of the data phase and raises the request no earlier than the
+third edge after it. A fabric reset whose pin fell before the hold edge has
+then passed the synchronizer, with a metastable first stage included, and ends
+the access before the request. The core performs a core-register write with
+the write data that the master drove for that transfer before ``hresetn``
+fell, or not at all. The hold adds three ``hclk`` cycles to every
+core-register access. Sixteen ``hclk`` cycles (20 ns)
 cover that request's synchronization into the core, its execution and the
 return and fall of its acknowledge, about eight ``clk`` and four ``hclk``
 cycles. During the fabric reset ``ahb_hreadyout`` is high and no transfer is
