@@ -77,7 +77,6 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=credit_wait",
-      "+test=fabric_cut",
       "+test=restore_pause"
     ]
   },

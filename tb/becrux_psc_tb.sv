@@ -3615,8 +3615,11 @@ module becrux_psc_tb;
       "snapshots":    test_snapshots();
       "ahb":          test_ahb();
       "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "fabric_cut":   test_fabric_cut();
+      "reset_fabric": begin
+        test_reset_fabric();
+        wait_idle(20000);
+        test_fabric_cut();
+      end
       "reset_both":   test_reset_both();
       "credit_wait":  test_credit_wait();
       default:        fail($sformatf("no test named %s", test_name));
