@@ -458,8 +458,9 @@ The core reset's length covers every scatter beat in flight, which arrives
 at most 48 cycles after its gather beat and is ignored while the core is in
 reset. While the core is in reset, ``in_ready``, ``gather_valid``,
 ``snap_valid`` and ``restore_ready`` are low. The AHB master must start no
-transfer before the third ``hclk`` cycle after ``hresetn`` rises, and the
-core registers answer from the fifth ``hclk`` cycle after ``rst_n`` rises.
+transfer before the third ``hclk`` cycle after ``hresetn`` rises. The first
+core-register access served after a core reset is given in the interface
+specification, section 3.5.
 
 10 Scan
 =======

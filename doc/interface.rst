@@ -128,8 +128,10 @@ restore is in progress.
 A scatter beat is taken on every edge at which ``scatter_valid`` is high. The
 lane layout of ``scatter_data`` is that of the state part of ``gather_data``.
 Each beat k of a step must arrive at least 8 and at most 48 cycles after gather
-beat k of that step was sent. The eight beats of a step arrive in order, and
-beats of two steps never interleave. Section 3 gives the outcome of each beat.
+beat k of that step, counted from the edge that launches gather beat k to the
+edge that takes scatter beat k. The eight beats of a step arrive in order, and
+beats of two steps never interleave. Steps may return in any order. Section 3
+gives the outcome of each beat.
 
 1.5 North snapshot and restore interfaces
 -----------------------------------------
@@ -184,9 +186,11 @@ PRIME, active slot            Tap written at head+3, head + 1, fill + 1. No
                               gather, not busy
 RESTORE, no usable record     Waits with ``in_ready`` low until one is usable
 RESTORE, header slot differs  Accepted and dropped, record discarded           RESTORE_SLOT
-RESTORE                       busy 1, restore_pending 1. After its eighth
-                              beat: active 1, fresh 0, step from the header,
-                              fill 0, snapshot_due 0, waiting 0, busy 0
+RESTORE                       busy 1, restore_pending 1, waiting 0, the
+                              other fields unchanged until its eighth beat.
+                              After its eighth beat: active 1, fresh 0, step
+                              from the header, fill 0, snapshot_due 0,
+                              waiting 0, busy 0
 ============================= ================================================ ============
 
 A STEP of a fresh slot gathers zero state and its window as usual. Fresh clears
@@ -232,8 +236,10 @@ so its order against reads is free.
 --------------------
 
 A snapshot-due STEP issues only when the snapshot side has a free credit
-(eight data words and a header entry), and takes it at issue. With eight
-records waiting for the DMA, a snapshot-due STEP waits at the head of the west
+(eight data words and a header entry), and takes it at issue. A credit
+returns when the record's last data word leaves the staging SRAM, while up
+to three words of that record may still wait for the DMA. With all eight
+credits taken, a snapshot-due STEP waits at the head of the west
 interface, and every descriptor behind it waits too, because the west
 interface is served in order. STALLS (section 4.2) counts these cycles with
 all others in which ``in_valid`` is high and ``in_ready`` low, whether a busy
@@ -242,7 +248,8 @@ interface. The flag CREDIT_WAIT tells the last cause apart (section 4.3).
 ``snap_valid`` is low while no record has its header ready. A record's data
 words follow its header in order, and ``snap_valid`` may be low between
 words, while the SRAM port is busy with a write or the drain's output
-registers refill. Records leave in the order their steps issued.
+registers refill. Records leave in the order in which the eighth scatter beats
+of their steps are written.
 
 3.4 Restore staging
 -------------------
@@ -301,9 +308,9 @@ second ``hclk`` edge after ``hresetn`` rises, and an AHB master must not start
 a transfer to the block before the third ``hclk`` cycle after the release of
 ``hresetn``. The core reset ends for the core ports on the second ``clk`` edge
 after ``rst_n`` rises. The fabric side sees it end at most three ``hclk`` edges
-later, and a core-register access that starts earlier gets ERROR. Core
-registers can therefore be accessed from the fifth ``hclk`` cycle after
-``rst_n`` rises.
+later, and a core-register access that starts earlier gets ERROR. A
+core-register access whose address phase is sampled on the fifth ``hclk``
+edge after ``rst_n`` rises, or later, is served.
 
 4 Registers
 ===========
@@ -314,9 +321,10 @@ registers can therefore be accessed from the fifth ``hclk`` cycle after
 The registers are 32 bits wide at word addresses on the AHB-Lite slave. A
 transfer with ``ahb_hsize`` other than 2 (word) gets an ERROR response and has
 no effect. An unmapped address reads zero and ignores writes with an OKAY
-response. Registers on the core side are reached through the request and
-acknowledge bridge, and the slave inserts wait states (``ahb_hreadyout`` low)
-until the acknowledge returns. The ID register is on the ``hclk`` side and
+response. A write to a read-only register is ignored with an OKAY response.
+Registers on the core side are reached through the request and acknowledge
+bridge, and the slave inserts wait states (``ahb_hreadyout`` low) until the
+acknowledge returns. The ID register is on the ``hclk`` side and
 answers with no wait state.
 
 4.2 Register map
@@ -348,6 +356,10 @@ Address Name          Access Reset      Fields
                                         [10:9] head [12:11] fill [31:16] step count
 0x028   PARAMS        RO     n/a        [4:0] ``NUM_BANKS`` [15:8] number of slots
 ======= ============= ====== ========== ==========================================================
+
+SLOT_STATUS bit 3, snapshot_due, is set from the issue of a snapshot-due STEP
+to its eighth scatter beat. A slot outside 0 to 4 x ``NUM_BANKS`` - 1 reads 0
+in SLOT_STATUS.
 
 An error event and a write of 1 to the same ERROR bit in one cycle leave the
 bit set. A counter that counts in the cycle of a CLEAR reads zero afterwards.

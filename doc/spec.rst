@@ -35,7 +35,9 @@ release 1.1 and takes in the flag CREDIT_WAIT, which release 1.2 added to the
 
 The sizing parameter is ``NUM_BANKS``, the number of state banks. The RTL and
 the reference model accept any value from 12 to 16. The block is built at 16.
-The other sizes follow from it as the table shows.
+The other sizes follow from it as the table shows. The gather interval bounds
+count each gather with its step's scatter overlapped. Without scatter, the
+lanes bound a gather to 8 cycles at any bank count.
 
 ============================== ================================ ==========
 Quantity                       Rule                             At 16
@@ -171,9 +173,8 @@ error flag (``SCATTER_RANGE`` for a slot outside the valid range,
 scatter, so a scatter to it cannot overwrite the page being restored, and a
 lost beat 6 cannot let beat 7 clear busy early.
 
-The datapath must return scatter beat k of a step at least 8 and at most 48
-cycles after gather beat k of that step left the block. The upper figure sets
-the minimum length of the core reset (section 7.2).
+The upper bound of the scatter window (interface specification, section 1.4)
+sets the minimum length of the core reset (section 7.2).
 
 4.4 Step count and chunk boundaries
 -----------------------------------
@@ -252,8 +253,11 @@ returns while it is written.
 A snapshot costs 16 cycles of its staging SRAM's single port, eight writes and
 eight reads. At one snapshot per 64 gathers this is under 4% of the port. When
 every request reaches its boundary in the same round, the credit rule and the
-drain pace that round. The port alone would allow one snapshot per 16 cycles,
-and the testbench's aligned run measured 18.0 cycles a snapshot. The extra
+drain pace that round. The port alone would allow one snapshot per 16 cycles.
+With every request at the same chunk phase and ``snap_ready`` always high,
+the testbench's aligned run measured 18.3 to 19.8 cycles a snapshot, from the
+round's first header to its last, over scatter latencies of 9 to 48 cycles
+(``make snapshot-pace`` at commit acecf90). The extra
 cycles are taken to come from the drain's output registers, which by a reading
 of the RTL pass at most three words in four cycles. This was not measured. Continuous batching starts requests
 at different steps, so the workload of section 10 uses random chunk phases, and
@@ -380,6 +384,13 @@ Port      Use                            Functional period  Shift period
 ``clk``   Core clock                     909 ps (1.1 GHz)   5 ns
 ``hclk``  AHB fabric clock               1,250 ps (800 MHz) 5 ns
 ========= ============================== ================== ============
+
+In functional mode both clocks run at their functional periods, in any phase
+to each other, and the cycle counts of the reset rules assume those periods.
+``hclk`` may stop while no AHB transfer is in progress and neither reset is
+asserted. ``clk`` may stop while no descriptor, gather, scatter, record or
+restore is in progress and neither reset is asserted, and a core-register
+access then waits until it runs.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5%
 OCV on cells and nets. Sign-off is at SS, 0.63 V and 100 C for setup, and at FF

@@ -97,8 +97,9 @@ Open items and known weaknesses:
   A fix that uses a spare flop leaves it out of scan test.
 - The hold ECO's 14 ps input margin covers the router's 6 to 7 ps optimism
   on input hold as measured on two layouts, not by a model of its cause.
-- An aligned snapshot round paces at 18.0 cycles a snapshot against the 16
-  that the port allows.
+- An aligned snapshot round paces at 18.3 to 19.8 cycles a snapshot over
+  scatter latencies of 9 to 48 cycles, against the 16 that the port allows
+  (specification, section 4.6).
 - The hand-off models and SDC are checked for setup at SS and hold at FF
   only.
 - The trial change of run 22 was made on a development build whose final
