@@ -182,12 +182,12 @@ coverage.
    * - DR-19
      - A ``restore_ready`` that depends on the offered ``restore_first`` is a combinational path of -91 ps. Read as a registered rule it deadlocks after a reset in mid-record, because a data word is never taken.
      - High
-     - ``restore_ready`` depends on the ingress state alone. A data word with no record open is taken, discarded and flagged.
+     - ``restore_ready`` comes from a flop, whose next value follows the ingress state and the word taken on the same edge. A data word with no record open is taken, discarded and flagged.
      - Bench run ``reset_core`` (reset in mid-record)
    * - DR-20
      - A transfer in the first cycle after ``hresetn`` rises meets a slave still held by the synchronizer and is lost with an OKAY response.
      - High
-     - The end of each reset is defined inside the block (second edge after the pin rises), and the AHB master starts no transfer before it. Core registers answer from the fifth ``hclk`` cycle after ``rst_n`` rises.
+     - The end of each reset is defined inside the block (second edge after the pin rises), and the AHB master starts no transfer before it. A core-register access whose address phase is sampled on the fifth ``hclk`` edge after ``rst_n`` rises, or later, is served.
      - Bench runs ``reset_fabric``, ``reset_core`` and ``reset_both`` (access in the first cycle after each reset ends)
    * - DR-21
      - A flop-driven ``in_ready`` cannot refuse a descriptor for a busy slot presented in the cycle after the slot's STEP was accepted.

@@ -46,7 +46,8 @@ Target                                       What it does
 ``make gds``                                 Synthesis to the final GDS in ``build/layout``
 ``make layout``                              ``make gds``, the layout picture and the hand-off views
 ``make place``                               Synthesis to detailed placement
-``make eco``                                 Hold repair on the extracted routed block
+``make eco``                                 Split of register clock leaves over 58 ps at SS, then hold repair,
+                                             on the extracted routed block
 ``make views``                               Abstract LEF, Liberty models at SS and FF, SDC of each mode, port
                                              stub, netlist, SPEF and GDS in ``build/views``, with their checks.
                                              Each view but the netlist, SPEF and GDS opens with a comment that
@@ -77,6 +78,7 @@ Target                                       What it does
 ``make integration-notes``                   The tables of the integration notes that come from the final
                                              database (``RUN_LABEL`` names the run)
 ``make bench``                               Every testbench run
+``make snapshot-pace``                       The aligned run at scatter latencies 9 to 48, with its snapshot pace
 ``make model``                               Model tests and the Murphi models, outside CI (needs the Debian
                                              package rumur)
 ``make ci``                                  The test command
