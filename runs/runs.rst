@@ -36,6 +36,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 21  1770fb6   rebuilt, sums n/a      n/a       n/a    n/a      n/a  n/a           21_release_1_2_rebuild.rst
 22  ca09bdc   ECO, partial  +40.0    0         +7.7   n/a      0    14,832 um2    22_eco_version_bit2.rst
 23  6ab0fcb   833 ps read   -48.7    -9,075    n/a    n/a      n/a  14,832 um2    23_speed_833.rst
+24  9659bc4   sign-off FAIL +23.5    0         +4.3   6 edges  0    14,861 um2    24_mend_record.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -69,3 +70,6 @@ masks and judged by six checks.
 Run 23 builds nothing: it reads run 20's final database with the core clock
 at 833 ps on the router's timer, which read +27.3 ps at 909 ps where
 sign-off read +40.0 ps.
+Run 24 is the recorded sign-off of the two interface mends, built anew from
+synthesis. It failed the register clock-pin slew at TT on one leaf and two
+seeded faults whose patches no longer applied.
