@@ -24,10 +24,10 @@ brings here. A figure in the text names the run that made it.
 
 .. generated tables begin: scripts/integration_figures.py source
 
-The generated tables come from the final database of run 20 (commit 6ab0fcb),
+The generated tables come from the final database of run 25 (commit a0af186),
 read by ``flow/integration_report.tcl`` once at SS and once at FF with the
 extracted wires of ``final.spef`` and propagated clocks. The final DEF beside
-it (``build/layout/final.def``) has sha256 ``73d27b1b844104d1``.
+it (``build/layout/final.def``) has sha256 ``bf4d13ca2c19b824``.
 
 .. generated tables end
 
@@ -41,7 +41,7 @@ outline is given in the table.
 
 .. generated tables begin: scripts/integration_figures.py outline
 
-.. table:: Outline, run 20, commit 6ab0fcb
+.. table:: Outline, run 25, commit a0af186
 
    ======= =============== ================ ================= ==========
    Outline Lower left (um) Upper right (um) Size (um)         Area (um2)
@@ -89,7 +89,7 @@ pin on its track. The following table gives the pins of each edge and layer.
 
 .. generated tables begin: scripts/integration_figures.py edges
 
-.. table:: Pins by edge and layer, run 20, commit 6ab0fcb
+.. table:: Pins by edge and layer, run 25, commit a0af186
 
    ===== ===== ===== ========== ========= ================ ==================
    Edge  Layer Pins  First (um) Last (um) Least pitch (um) Shape, x by y (um)
@@ -113,7 +113,7 @@ and M7 pins alternate. The position of every port is given below.
 
 .. generated tables begin: scripts/integration_figures.py ports
 
-.. table:: Port positions along each edge, run 20, commit 6ab0fcb
+.. table:: Port positions along each edge, run 25, commit a0af186
 
    ================= ===== ===== ==== ========= =======
    Port              Edge  Layer Pins From (um) To (um)
@@ -270,17 +270,17 @@ derate of the constraints, and early arrivals the 5% early derate.
 
 .. generated tables begin: scripts/integration_figures.py clocks
 
-.. table:: Clock insertion delay in ps, run 20, commit 6ab0fcb
+.. table:: Clock insertion delay in ps, run 25, commit a0af186
 
    ========================= ====== ====================== ====== ======== ========= ======== ==========
    Clock                     Corner Entry pin              Sinks  Late min Late mean Late max Early mean
    ========================= ====== ====================== ====== ======== ========= ======== ==========
-   ``clk``                   SS     south, M5, x = 97.452  21,354 252.8    282.8     302.3    240.9
-   ``clk``                   FF     south, M5, x = 97.452  21,354 168.8    184.2     199.0    158.4
-   ``hclk``                  SS     south, M5, x = 100.140 60     95.7     97.1      100.8    83.1
-   ``hclk``                  FF     south, M5, x = 100.140 60     58.8     59.9      63.4     51.9
-   ``clk``, SRAMs (estimate) SS                            22     262.7    277.3     301.8    240.6
-   ``clk``, SRAMs (estimate) FF                            22     170.9    180.8     195.9    157.5
+   ``clk``                   SS     south, M5, x = 97.452  21,360 242.3    267.7     312.2    227.5
+   ``clk``                   FF     south, M5, x = 97.452  21,360 162.4    178.3     214.4    153.3
+   ``hclk``                  SS     south, M5, x = 100.140 69     117.6    118.4     119.7    102.4
+   ``hclk``                  FF     south, M5, x = 100.140 69     73.2     74.9      75.9     65.5
+   ``clk``, SRAMs (estimate) SS                            22     260.4    281.9     313.9    244.8
+   ``clk``, SRAMs (estimate) FF                            22     173.6    187.3     215.7    163.5
    ========================= ====== ====================== ====== ======== ========= ======== ==========
 
 .. generated tables end
@@ -300,15 +300,15 @@ of a port register's late arrival from their late mean.
 
 .. generated tables begin: scripts/integration_figures.py port-registers
 
-.. table:: Clock arrival at the port registers in ps, run 20, commit 6ab0fcb
+.. table:: Clock arrival at the port registers in ps, run 25, commit a0af186
 
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
    Clock    Corner Registers Late min Late mean Late max Skew Budget mean Reference, late Reference, early
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
-   ``clk``  SS     2,731     253.6    283.0     299.1    29.4 261.9       283.0           240.8
-   ``clk``  FF     2,731     169.7    183.0     193.3    13.2 171.3       184.6           158.1
-   ``hclk`` SS     50        95.7     96.8      99.6     2.7  90.1        96.9            83.3
-   ``hclk`` FF     50        58.8     59.6      62.3     2.7  55.9        59.8            52.0
+   ``clk``  SS     2,728     250.5    268.6     285.0    18.1 247.6       267.7           227.5
+   ``clk``  FF     2,728     167.3    180.2     191.0    12.9 165.8       178.4           153.2
+   ``hclk`` SS     52        117.7    118.6     119.7    1.1  110.4       119.6           101.3
+   ``hclk`` FF     52        74.1     75.2      75.9     1.1  70.2        74.9            66.0
    ======== ====== ========= ======== ========= ======== ==== =========== =============== ================
 
 .. generated tables end
@@ -328,15 +328,15 @@ the part that the 5% early and late derates of the constraints add.
 
 .. generated tables begin: scripts/integration_figures.py arrival-gap
 
-.. table:: From the budget mean to the late mean of the port registers in ps, run 20, commit 6ab0fcb
+.. table:: From the budget mean to the late mean of the port registers in ps, run 25, commit a0af186
 
    ======== ====== =========== ========= ============== ================== ======= =========
    Clock    Corner Budget mean SRAM pins Port registers Capacitance ranges Derates Late mean
    ======== ====== =========== ========= ============== ================== ======= =========
-   ``clk``  SS     261.9       0.0       +1.0           +7.0               +13.1   283.0
-   ``clk``  FF     171.3       0.0       -0.6           +3.7               +8.6    183.0
-   ``hclk`` SS     90.1        0.0       -0.2           +2.4               +4.5    96.8
-   ``hclk`` FF     55.9        0.0       -0.2           +1.2               +2.7    59.6
+   ``clk``  SS     247.6       0.0       +1.5           +7.1               +12.4   268.6
+   ``clk``  FF     165.8       0.0       +2.2           +3.8               +8.4    180.2
+   ``hclk`` SS     110.4       0.0       +0.5           +2.2               +5.5    118.6
+   ``hclk`` FF     70.2        0.0       +0.5           +1.0               +3.5    75.2
    ======== ====== =========== ========= ============== ================== ======= =========
 
 .. generated tables end
@@ -356,16 +356,16 @@ pin.
 
 .. generated tables begin: scripts/integration_figures.py references
 
-.. table:: Reference pins of the port budgets, run 20, commit 6ab0fcb
+.. table:: Reference pins of the port budgets, run 25, commit a0af186
 
-   ======== ====== ===========================================================================
+   ======== ====== =====================================================
    Clock    Corner Reference pin
-   ======== ====== ===========================================================================
-   ``clk``  SS     ``u_snapshot_unit.u_compressor.stage2_step[14]$_DFF_P_/CLK``
-   ``clk``  FF     ``u_snapshot_unit.u_restore_ingress.g_header[6].exponents[75]$_DFF_P_/CLK``
-   ``hclk`` SS     ``u_host_unit.u_ahb_slave.ahb_hrdata[31]$_DFFE_PP_/CLK``
-   ``hclk`` FF     ``u_host_unit.u_ahb_slave.ahb_hrdata[11]$_DFFE_PP_/CLK``
-   ======== ====== ===========================================================================
+   ======== ====== =====================================================
+   ``clk``  SS     ``u_assembly_buffer.g_conv[0].word[243]$_DFF_P_/CLK``
+   ``clk``  FF     ``g_bank[12].u_bank_port.sram_wd[53]$_DFF_P_/CLK``
+   ``hclk`` SS     ``u_host_unit.u_ahb_slave.held_wdata[4]$_DFF_P_/CLK``
+   ``hclk`` FF     ``u_host_unit.u_acknowledge_sync.meta$_DFF_P_/CLK``
+   ======== ====== =====================================================
 
 .. generated tables end
 
@@ -475,7 +475,7 @@ the AHB ports. The chains are given below.
 
 .. generated tables begin: scripts/integration_figures.py scan
 
-.. table:: Scan chains, run 20, commit 6ab0fcb
+.. table:: Scan chains, run 25, commit a0af186
 
    ===== ======== ===== ======= ================== ================ =======
    Chain Clock    Flops Inverts ``scan_in`` x (um) Ends at          x (um)
@@ -485,33 +485,33 @@ the AHB ports. The chains are given below.
    2     ``clk``  684   no      17.488             ``scan_out[2]``  18.000
    3     ``clk``  684   no      23.760             ``scan_out[3]``  24.272
    4     ``clk``  684   no      30.032             ``scan_out[4]``  30.480
-   5     ``clk``  683   yes     36.240             ``scan_out[5]``  36.752
+   5     ``clk``  684   no      36.240             ``scan_out[5]``  36.752
    6     ``clk``  684   no      42.512             ``scan_out[6]``  42.960
    7     ``clk``  684   no      48.720             ``scan_out[7]``  49.232
    8     ``clk``  684   no      54.992             ``scan_out[8]``  55.504
    9     ``clk``  684   no      61.200             ``scan_out[9]``  61.712
-   10    ``clk``  683   yes     67.472             ``scan_out[10]`` 67.984
+   10    ``clk``  684   no      67.472             ``scan_out[10]`` 67.984
    11    ``clk``  684   no      73.680             ``scan_out[11]`` 74.192
    12    ``clk``  684   no      79.952             ``scan_out[12]`` 80.464
    13    ``clk``  684   no      86.160             ``scan_out[13]`` 86.672
    14    ``clk``  684   no      92.432             ``scan_out[14]`` 92.944
-   15    ``clk``  683   yes     98.704             ``scan_out[15]`` 99.152
+   15    ``clk``  684   no      98.704             ``scan_out[15]`` 99.152
    16    ``clk``  684   no      104.912            ``scan_out[16]`` 105.424
    17    ``clk``  684   no      111.184            ``scan_out[17]`` 111.696
    18    ``clk``  684   no      117.392            ``scan_out[18]`` 117.904
    19    ``clk``  684   no      123.664            ``scan_out[19]`` 124.176
-   20    ``clk``  683   yes     129.872            ``scan_out[20]`` 130.384
+   20    ``clk``  684   no      129.872            ``scan_out[20]`` 130.384
    21    ``clk``  684   no      136.144            ``scan_out[21]`` 136.656
    22    ``clk``  684   no      142.352            ``scan_out[22]`` 142.864
    23    ``clk``  684   no      148.624            ``scan_out[23]`` 149.136
    24    ``clk``  684   no      154.896            ``scan_out[24]`` 155.344
-   25    ``clk``  683   yes     161.104            ``scan_out[25]`` 161.616
+   25    ``clk``  684   no      161.104            ``scan_out[25]`` 161.616
    26    ``clk``  684   no      167.376            ``scan_out[26]`` 167.824
    27    ``clk``  684   no      173.584            ``scan_out[27]`` 174.096
    28    ``clk``  684   no      179.856            ``scan_out[28]`` 180.368
    29    ``clk``  684   no      186.064            ``scan_out[29]`` 186.576
-   30    ``clk``  683   yes     192.336            ``scan_out[30]`` 192.848
-   31    ``hclk`` 60    no      118.672            ``scan_out[31]`` 119.184
+   30    ``clk``  684   no      192.336            ``scan_out[30]`` 192.848
+   31    ``hclk`` 69    yes     118.672            ``scan_out[31]`` 119.184
    ===== ======== ===== ======= ================== ================ =======
 
 .. generated tables end

@@ -48,8 +48,8 @@ change's second build in run 19, made after its sign-off, and equals that
 of runs 16 to 18. Its GDS sum is that of the GDS that the sign-off read.
 
 The head carries the 2.0 design, which is not yet released and has no row
-in the table. Its recorded sign-off is run 20
-(``runs/20_rollin_record.rst``) on commit 6ab0fcb.
+in the table. Its recorded sign-off is run 25
+(``runs/25_mend_signoff.rst``) on commit a0af186.
 
 2 History
 =========
@@ -178,7 +178,7 @@ DEF alone, and the target reports its GDS as not comparable and fails.
 ===========
 
 The time of each sign-off command, once the layout was built, and of the
-whole ``make signoff`` in runs 11 to 20 is listed below in minutes. The main
+whole ``make signoff`` in runs 11 to 25 is listed below in minutes. The main
 command signed off the all-layer layout. In runs 16 to 19, ``make signoff``
 also signed off the 1.2 change, in a second command after the first. From
 run 20 on it signs off the head's own design alone.
@@ -194,6 +194,8 @@ Run Commit  Main command  1.2 command   make signoff  Memory peak
 18  b80225f 165.8         167.0         361.4         28.6 GB
 19  1770fb6 153.9         151.2         332.5         27.6 GB
 20  6ab0fcb 172.2         \-            196.3         30.6 GB
+24  9659bc4 89.9          \-            103.5         28.5 GB
+25  a0af186 78.0          \-            92.6          26.6 GB
 === ======= ============= ============= ============= ===========
 
 .. [1] After the layout was built.
@@ -211,5 +213,8 @@ command's own process held 11 to 15 GB, so two side by side would have come
 near the machine's 47 GB, and the two ran in turn. Times vary between
 machines of this kind. The times of each check are in
 ``runs/18_check_times.rst``, ``runs/19_check_times.rst`` and their ``_eco``
-companions, and ``runs/20_check_times.rst``. Run 20 shared the machine with
-run 21 and a CI run during its layout stages and first checks.
+companions, ``runs/20_check_times.rst`` and ``runs/25_check_times.rst``.
+Run 20 shared the machine with run 21 and a CI run during its layout stages
+and first checks, and run 24 with a CI run for its first 11 minutes. Runs 24
+and 25 ran on a new machine of the same kind, whose memory peak is that of
+the whole machine.

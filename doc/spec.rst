@@ -71,9 +71,13 @@ difference. In run 02 they made up 21,256 of the cells, in the eight 512-bit
 assembly slots, the tap pipeline, the slot table, the bank port registers
 and the compressor's four stages. The design is neither padded nor cut to
 reach either figure. The RTL of release 2.0 has two flip-flops more than
-that of release 1.1 (ERROR bit 6 and the bridge's write-data bit 6). Sign-off
-counted 69,296 cells with 21,258 registers in its synthesized netlist in
-run 20, against 69,633 and 21,256 for release 1.1 in run 19.
+that of release 1.1 (ERROR bit 6 and the bridge's write-data bit 6), and
+nine more in the AHB slave (seven held write-data bits and a two-bit settle
+count, section 7.3). Sign-off counted 69,376 cells with 21,273 registers in
+its synthesized netlist in run 25, against 69,633 and 21,256 for release 1.1
+in run 19. Six of the 15 registers over run 20's count are bits of the
+gather scheduler's window clash flags that synthesis merged in run 20 and
+keeps apart in run 25.
 
 3 Page layout
 =============

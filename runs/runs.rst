@@ -37,6 +37,7 @@ Run Commit    Stage reached WNS func TNS func  Hold   Overflow DRC  Area        
 22  ca09bdc   ECO, partial  +40.0    0         +7.7   n/a      0    14,832 um2    22_eco_version_bit2.rst
 23  6ab0fcb   833 ps read   -48.7    -9,075    n/a    n/a      n/a  14,832 um2    23_speed_833.rst
 24  9659bc4   sign-off FAIL +23.5    0         +4.3   6 edges  0    14,861 um2    24_mend_record.rst
+25  a0af186   SIGNOFF PASS  +21.5    0         +4.3   6 edges  0    14,874 um2    25_mend_signoff.rst
 === ========= ============= ======== ========= ====== ======== ==== ============= ===================
 
 Area is the synthesized standard-cell area in runs 02 and 03 and the placed
@@ -72,4 +73,6 @@ at 833 ps on the router's timer, which read +27.3 ps at 909 ps where
 sign-off read +40.0 ps.
 Run 24 is the recorded sign-off of the two interface mends, built anew from
 synthesis. It failed the register clock-pin slew at TT on one leaf and two
-seeded faults whose patches no longer applied.
+seeded faults whose patches no longer applied. Run 25 is the recorded
+sign-off of the same design with those leaves split by the ECO stage and the
+two patches rebased.

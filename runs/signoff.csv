@@ -1,23 +1,24 @@
 name,figure,value
 becrux_psc,bench_aligned_gather_interval,8.61
+becrux_psc,bench_aligned_snapshot_pace,19.079
 becrux_psc,bench_gather_interval,8.471
 becrux_psc,bench_gather_latency,7
 becrux_psc,bench_restore_traffic_interval,8.481
 becrux_psc,bench_state_banks,16
-becrux_psc,cell_area_um2,14832.4
+becrux_psc,cell_area_um2,14874.1
 becrux_psc,core_area_um2,67513.1
 becrux_psc,die_area_um2,71019.1
 becrux_psc,excepted_endpoints,860
 becrux_psc,exceptions,13
 becrux_psc,gather_interval_at_16_banks,8.471
-becrux_psc,hold_slack_ns,0.007732
+becrux_psc,hold_slack_ns,0.004299
 becrux_psc,max_delays_ns,0.909
 becrux_psc,period_ns,0.909
-becrux_psc,power_mw,219.144
-becrux_psc,setup_slack_ns,0.039973
-becrux_psc,synth_cells,69296
-becrux_psc,timed_endpoints,113381
-becrux_psc,wire_length_um,1.26604e+06
+becrux_psc,power_mw,219.073
+becrux_psc,setup_slack_ns,0.021482
+becrux_psc,synth_cells,69376
+becrux_psc,timed_endpoints,113459
+becrux_psc,wire_length_um,1.25302e+06
 becrux_psc_eco-credit_wait,bench_aligned_gather_interval,8.61
 becrux_psc_eco-credit_wait,bench_gather_interval,8.471
 becrux_psc_eco-credit_wait,bench_gather_latency,7
