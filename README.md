@@ -116,9 +116,10 @@ Open items and known weaknesses:
   only.
 - The simulator has no metastability model. That the bridge request rises
   no earlier than the third edge after the write data is held, covering a
-  first synchronizer stage that resolves late, rests on reasoning; the
+  first synchronizer stage that resolves late, rests on reasoning. The
   bench shows that a fabric reset falling inside the first data-phase
-  cycle never lets other data through, at fixed points in that cycle.
+  cycle never lets other data through, at fixed points in that cycle, and
+  a request raised one edge earlier would pass it too.
 - The `restore_ready` monitor of the bench runs in `restore_pause` alone.
 - The tree builder judges leaves on estimated wires. The ECO stage splits
   register clock leaves over 58 ps at SS on the extracted wires (15 in run
