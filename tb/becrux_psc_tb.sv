@@ -2870,6 +2870,16 @@ module becrux_psc_tb;
   // Test: fabric reset alone
   // ==========================================================================
 
+  // Word write, address phase on the next hclk edge
+  task automatic write_address_phase(input logic [11:0] addr);
+    @(ahb_edge);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= addr;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+  endtask
+
   // A core register write that the master abandons when the fabric reset
   // arrives. The pin falls `offset` hclk cycles after the address phase,
   // from before it to well after it.
@@ -2882,12 +2892,7 @@ module becrux_psc_tb;
     data_driven = 1'b0;
     fork
       begin
-        @(ahb_edge);
-        ahb_hsel <= 1'b1;
-        ahb_htrans <= 2'b10;
-        ahb_haddr <= addr;
-        ahb_hwrite <= 1'b1;
-        ahb_hsize <= 3'd2;
+        write_address_phase(addr);
         @(ahb_edge);
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'b00;
@@ -3016,13 +3021,7 @@ module becrux_psc_tb;
   // AHB-Lite allows.
   task automatic write_cut_by_fabric_reset(input logic [11:0] addr, input logic [31:0] wdata,
                                            input logic [31:0] junk, input int cut_ps, output bit waiting);
-    // Address phase
-    @(ahb_edge);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= addr;
-    ahb_hwrite <= 1'b1;
-    ahb_hsize <= 3'd2;
+    write_address_phase(addr);
 
     // Data phase
     @(ahb_edge);
