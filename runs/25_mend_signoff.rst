@@ -14,7 +14,8 @@ ECO stage splits every register clock leaf whose extracted slew passes
 58 ps at SS, and the seeded faults 06 and 10 of CREDIT_WAIT are rebased
 onto the held write data. RTL, constraints, limits and the other stages are
 those of run 24, so synthesis, placement, the tree and routing gave the same
-databases, and the layout differs from run 24's only from the ECO stage on.
+databases (the routed DEFs of both runs have sha256 771afab963395f7d...),
+and the layout differs from run 24's only from the ECO stage on.
 
 The run was ``make signoff SIGNOFF_FLAGS=--record RUN_LABEL=25`` on a clean
 clone of a0af186 beside the locked limits, with an empty build folder. The
@@ -72,8 +73,8 @@ Sign-off command                    172.2 min              89.9 min             
 The worst setup path runs from ``snap_ready`` into the snapshot staging's
 skid registers (``skid_data[0][118]``), and the worst hold path is bank 15's
 write data into its SRAM. Both are the classes of run 24. Run 20's sign-off
-command shared the machine with other runs for much of its time, so its
-time is not comparable.
+command shared an earlier machine with run 21 and a CI run during its first
+checks, so its time is not directly comparable.
 
 4 Own checks
 ============
@@ -102,3 +103,13 @@ synchronizer stage that resolves late, rests on reasoning. The bench shows
 only that a fall inside the first data-phase cycle never lets other data
 through. Hold at FF (+4.3 ps) and the 833 ps reading of run 23 were not
 measured again on this layout beyond sign-off's own figures.
+
+6 After the run
+===============
+
+Commit 4047c44 folds the address phase of the bench's two fabric-reset write
+tasks into one task, with no change of stimulus. On it, ``signoff run
+--only lock,design,bench,coverage,mutants,gatesim,faults`` passed 7 of 7
+(mutants 29 of 30 and 19 of 20, faults 10 of 10), and ``reset_fabric`` and
+``restore_pause`` still fail on the RTL of f86b4eb. The layout's inputs did
+not change.

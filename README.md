@@ -69,7 +69,8 @@ is open (section 3.4). Outline, pins, macros, grid and limits are those of
 signoff SIGNOFF_FLAGS=--record` on a clean clone of a0af186 with an empty
 build folder, ended `SIGNOFF PASS becrux_psc: 30 passed` in 78.0 minutes
 (92.6 for the whole target). Every own check passed but `ir-compare`
-(below). The latest release is 1.2, on commit 1770fb6, signed off in run
+(below). After it, documents changed and a testbench refactor (4047c44)
+passed the function checks again, with the layout's inputs unchanged. The latest release is 1.2, on commit 1770fb6, signed off in run
 19 and rebuilt from its commit in run 21. The head's views are in
 `views/2.0`, held by sign-off's `rebuilt`. Those of 1.1 and 1.2 are in
 `views/1.1` and `views/1.2`, held by `make release-rebuild`
